@@ -1,0 +1,12 @@
+# Narbonne-TME block build
+
+SHELL := /bin/bash
+ROOT  := $(abspath .)
+BUILD := build
+
+.PHONY: all
+all: place
+
+include model/model.mk
+include tb/tb.mk
+include flow/flow.mk

@@ -1,0 +1,159 @@
+==========================
+Narbonne-TME design review
+==========================
+
+The plan was reviewed against the requirements before design work started,
+and again after it changed. Each row gives a failing case that the review
+showed, its severity, the fix now in the plan, and the testbench run (by its
+``+test`` plusarg) or the run record that covers it. The testbench and the
+runs named here are not yet in place, so no row is covered yet.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Under light report traffic, an in-range fill taken mid-pass into a row
+       already swept is written after the pass ends and never compared. The
+       FENCE completes while the cache holds a stale translation.
+     - serious
+     - Every fill taken during a pass is compared with its ranges as it is
+       taken. A pass completes only when every report taken before its last
+       row read has been compared and every resulting invalidate has left.
+     - ``+test=review``, and the counterexample of the protocol model
+       (``make model``). Not yet in place.
+   * - R2
+     - Reports preempt the sweep whenever a bank queue is half full and stall
+       all four banks. At 0.5 reports a cycle on one bank the sweep never
+       advances, and passes and FENCEs wait forever.
+     - serious
+     - All four banks take report slots together, at least one sweep read
+       follows every slot, and ``tex_rpt_ready`` falls when a queue is full.
+       A pass takes at most 192 cycles.
+     - ``+test=linkstress`` (all links at full report rate during
+       back-to-back passes), and the progress check of the pipeline model.
+       Not yet in place.
+   * - R3
+     - An UNMAP of three tiles that ends inside a line, then INVALIDATE and
+       FENCE, with the other queue idle. The line never closes and the queue
+       hangs.
+     - serious
+     - The open line closes when the next command of its queue is not a MAP
+       or UNMAP into the same line, or when the queue is empty.
+     - ``+test=review`` under the watchdog, and ``+test=backpressure``. Not
+       yet in place.
+   * - R4
+     - A FENCE that completes in a core cycle with ``cfg_phase`` low loses its
+       one-cycle strobe before the next ``cfg_clk`` edge. An AXI write strobe
+       lasts two core cycles and acts twice.
+     - serious
+     - Crossings carry levels or counts held in the sending domain.
+       Configuration requests act in one core cycle, qualified by
+       ``cfg_phase``.
+     - ``+test=review`` (fences on both phases, each counted once with
+       ``cfg_irq``, and ``RETIRE_CLEAR`` acting once). Not yet in place.
+   * - R5
+     - ``cfg_rst_n`` during a 1,024-tile MAP held back by ``wr_ready`` sends
+       the remaining lines near address 0, and a FENCE that completes during
+       the reset is lost.
+     - serious
+     - Each command carries the base captured at dispatch. Fence completions
+       are counted in the core domain and only ``rst_n`` clears them.
+     - ``+test=resets``. Not yet in place.
+   * - R6
+     - ``rst_n`` alone empties the shadow store while the caches keep their
+       entries, so later INVALIDATEs miss them.
+     - serious
+     - The clear walk after ``rst_n`` sends each link all 16 groups with full
+       masks before reports are taken.
+     - ``+test=resets``. Not yet in place.
+   * - R7
+     - ``rst_n`` alone also reset the configuration domain, so a pending write
+       response or a lone write address was lost while the master was not in
+       reset.
+     - serious
+     - ``rst_n`` holds ``cfg_phase`` at 0, so ``cfg_clk`` stops and the
+       configuration domain keeps its state. ``cfg_rst_n`` alone resets that
+       domain and must be low for two ``cfg_clk`` edges with ``rst_n`` high.
+     - ``+test=resets`` (a response pending across ``rst_n``, and the
+       power-up order). Not yet in place.
+   * - R8
+     - A chain that ends on a ``cfg_clk`` flop gives its scan port a register
+       70 to 94 ps after the mean ``clk`` arrival, beyond the 59 ps allowed at
+       port registers in ``func``.
+     - serious
+     - The ``cfg_clk`` flops form a segment in the middle of one chain, with a
+       lockup latch on each side.
+     - The scan target script and the sign-off clocks check in ``func``,
+       recorded in ``runs/``. Not yet run.
+   * - R9
+     - The core budget left out the clock-path derate across the die, and the
+       SRAM figure rests on a typical-only view while the cells are 1.40 to
+       1.46 times slower at SS.
+     - minor
+     - A budget of 1,053 ps of nominal delay across the die, about 70 ps of
+       extra slack on SRAM paths, and every SRAM figure marked as an estimate.
+     - Derived in the block specification, Sizes and margins. Routed timing
+       at SS by path group in ``runs/``, not yet run.
+   * - R10
+     - Short or unaligned MAP batches fall to two PTEs a cycle when every line
+       drains two beats, and a single-port command queue moves at most half a
+       command a cycle.
+     - minor
+     - A beat with no enabled byte is skipped. The rate of four PTEs a cycle
+       is stated for line-aligned MAPs of 64 tiles with ``wr_ready`` high.
+     - ``+test=review`` (a 12-tile MAP from tile 6 sends exactly the enabled
+       beats) and ``+test=workload`` (``FIGURE pte_per_cycle``). Not yet in
+       place.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A fill whose page walk read the old PTE is reported after the pass has
+       swept its row and completed. The cache keeps a stale translation and
+       the FENCE is still released.
+     - serious
+     - INVALIDATE carries a retire target and is dispatched only when the
+       counter of its context has reached it. A cache retires a sample only
+       after the fill reports of the entries it used have been taken.
+     - ``+test=review``, and the protocol model. Not yet in place.
+   * - S2
+     - Clearing ``CONTROL.ENABLE`` stops the sequencer while a dispatched PTE
+       waits in an open line, which then never closes.
+     - serious
+     - Every open line is closed when the sequencer stops.
+     - ``+test=backpressure`` and ``+test=resets`` (through ``cfg_rst_n``).
+       Not yet in place.
+   * - S3
+     - A core reset in the middle of traffic clears the retire counters, so
+       retires are lost and later targets are never reached or are reached
+       early.
+     - serious
+     - The retire counters and their input registers keep counting through
+       ``rst_n``. ``RETIRE_CLEAR`` clears them one context at a time.
+     - ``+test=resets``. Not yet in place.
+   * - S4
+     - With whole M7 straps as supply pins, IR analysis feeds the grid along
+       the whole of M7 and hides the drop along it.
+     - serious
+     - Only the strap end segments at the north and south edges are pins, and
+       the analysis is fed there only. The grid is sized from that result.
+     - IR analysis record in ``runs/``. IR has not been run yet.

@@ -1,0 +1,78 @@
+# Project checks outside sign-off
+
+CHECKS_WORK     := $(BUILD)/checks
+CHECKS_RESULTS  := $(BUILD)/flow/results/asap7/tme/base
+CHECKS_CASES    := tests/cases/checks
+CHECKS_PLATFORM ?= $(BUILD)/platform/asap7_m7
+
+# Inputs of the layout checks, latest stage first
+CHECKS_DB   ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+CHECKS_GDS  ?= $(wildcard $(CHECKS_RESULTS)/6_final.gds)
+CHECKS_SPEF ?=
+
+# Netlist for the four-state run, empty for RTL
+FOUR_STATE_NETLIST ?=
+
+OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 2
+
+.PHONY: check-four-state check-scan-shift check-targets checks-bad-inputs
+.PHONY: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad
+
+check-four-state:
+	checks/four_state.sh $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST) --work $(CHECKS_WORK)/four_state_netlist)
+
+check-scan-shift:
+	checks/scan_shift.sh $(if $(CHECKS_DB),--db $(CHECKS_DB))
+
+check-targets:
+	@mkdir -p $(CHECKS_WORK)
+	@command -v openroad > /dev/null || { echo "CHECK targets FAIL no_openroad"; exit 1; }
+	@set -o pipefail; \
+	TARGETS_DB=$(CHECKS_DB) TARGETS_GDS=$(CHECKS_GDS) TARGETS_SPEF='$(CHECKS_SPEF)' TARGETS_PLATFORM=$(CHECKS_PLATFORM) \
+	  timeout 1800 $(OPENROAD_CHECK) checks/targets.tcl 2>&1 | tee $(CHECKS_WORK)/targets.log | grep --line-buffered -E '^(targets:|CHECK )'; \
+	  status=$$?; \
+	  if ! grep -q '^CHECK targets ' $(CHECKS_WORK)/targets.log; then \
+	    echo "CHECK targets FAIL no_result, see $(CHECKS_WORK)/targets.log"; exit 1; fi; \
+	  [ $$status -eq 0 ] && grep -q '^CHECK targets PASS' $(CHECKS_WORK)/targets.log
+
+# Each bad input must make its check fail, for the reason named
+checks-bad-inputs: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad
+	@echo "checks: every bad input failed as it must"
+
+# The divider phase without its reset leaves cfg_phase unknown after reset.
+check-four-state-bad:
+	@mkdir -p $(CHECKS_WORK)
+	@if checks/four_state.sh --swap rtl/tme_clkdiv.v=$(CHECKS_CASES)/tme_clkdiv_no_reset.v \
+	    --work $(CHECKS_WORK)/four_state_bad > $(CHECKS_WORK)/four_state_bad.log 2>&1; then \
+	  echo "checks: four_state passed the unreset divider, see $(CHECKS_WORK)/four_state_bad.log"; exit 1; fi
+	@grep -m 3 'cfg_phase is x' $(CHECKS_WORK)/four_state_bad.log
+	@grep '^CHECK four_state FAIL' $(CHECKS_WORK)/four_state_bad.log
+	@echo "checks: four_state failed on the unreset divider, as it must"
+
+# The good small netlist shows that the bad one fails for its fault alone.
+check-scan-shift-small:
+	checks/scan_shift.sh --netlist $(CHECKS_CASES)/scan_small.v --top scan_small --work $(CHECKS_WORK)/scan_small
+
+# Flop b1 has SE tied low, so chain 1 loses the pattern.
+check-scan-shift-bad:
+	@mkdir -p $(CHECKS_WORK)
+	@if checks/scan_shift.sh --netlist $(CHECKS_CASES)/scan_small_broken.v --top scan_small_broken \
+	    --work $(CHECKS_WORK)/scan_small_broken > $(CHECKS_WORK)/scan_shift_bad.log 2>&1; then \
+	  echo "checks: scan_shift passed the broken chain, see $(CHECKS_WORK)/scan_shift_bad.log"; exit 1; fi
+	@grep 'chain 0 passes' $(CHECKS_WORK)/scan_shift_bad.log
+	@grep 'chain 1 fails' $(CHECKS_WORK)/scan_shift_bad.log
+	@grep '^CHECK scan_shift FAIL' $(CHECKS_WORK)/scan_shift_bad.log
+	@echo "checks: scan_shift failed on the broken chain, as it must"
+
+# A square die, half SLVT, wide M5 straps, an M8 shape and no stitched chain
+check-targets-bad:
+	@mkdir -p $(CHECKS_WORK)
+	@if TARGETS_DB=$(CHECKS_CASES)/targets_bad.def TARGETS_GDS=$(CHECKS_CASES)/gds_above_m7.txt \
+	    TARGETS_PLATFORM=$(CHECKS_PLATFORM) timeout 600 $(OPENROAD_CHECK) checks/targets.tcl \
+	    > $(CHECKS_WORK)/targets_bad.log 2>&1; then \
+	  echo "checks: targets passed the bad layout, see $(CHECKS_WORK)/targets_bad.log"; exit 1; fi
+	@for item in 'clk insertion' 'SLVT at most' 'straps at most' 'no shape above M7' 'eight scan chains' 'outline 2:1'; do \
+	  grep "^targets: FAIL $$item" $(CHECKS_WORK)/targets_bad.log || { echo "checks: no failure of '$$item'"; exit 1; }; \
+	done
+	@grep '^CHECK targets FAIL' $(CHECKS_WORK)/targets_bad.log
+	@echo "checks: targets failed on the bad layout, as it must"

@@ -1,1 +1,107 @@
-# placeholder
+# Physical design flow
+
+FLOW_CONFIG   := $(ROOT)/flow/config.mk
+FLOW_WORK     := $(ROOT)/$(BUILD)/flow
+FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/tme/base
+FLOW_STAMPS   := $(FLOW_WORK)/stamps
+FLOW_PLATFORM ?= $(ROOT)/$(BUILD)/platform/asap7_m7
+FLOW_CORES    := 8
+
+# The platform's config.mk assigns DONT_USE_CELLS outright, so the list goes on make's command line.
+# DFFHQx4 has no scan twin, and scan flops and clock gates come only from the RTL and scan.tcl.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) PLATFORM_DIR=$(FLOW_PLATFORM) \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# Run one of the project's scripts in the flow's environment
+flow_run = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(1) RUN_LOG_NAME_STEM=$(2)
+
+# Stage inputs
+FLOW_RTL         = $(or $(VERILOG_FILES),$(sort $(wildcard $(ROOT)/rtl/*.v))) \
+                   $(or $(SDC_FILE),$(wildcard $(ROOT)/flow/constraints/*.sdc))
+PLATFORM_INPUTS  = $(ROOT)/flow/platform/derive_platform.tcl
+SYNTH_INPUTS     = $(FLOW_CONFIG)
+FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/scripts/,outline.tcl floorplan.tcl pins.tcl scan.tcl pdn.tcl supply_check.tcl checks.tcl)
+PLACE_INPUTS     = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/scripts/,checks.tcl connect.tcl place_report.tcl)
+FLOW_SETTINGS    = $(FLOW_PLATFORM) $(FLOW_CORES) $(FLOW_DONT_USE) $(VERILOG_FILES) $(SDC_FILE) $(VERILOG_TOP_PARAMS)
+
+.PHONY: platform synth floorplan place check-floorplan check-floorplan-case flow-ci flow-clean FORCE
+FORCE:
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so make's date test on it
+# follows file contents rather than file times.
+# The .inputs file beside each stamp lists what was hashed.
+define flow_stamp
+$(FLOW_STAMPS)/$(1).hash: FORCE
+	@mkdir -p $$(@D)
+	@set -o pipefail; sha256sum $(2) | sed 's| .*/| |' > $$(@:.hash=.inputs)
+	@echo '$(3)' >> $$(@:.hash=.inputs)
+	@sha256sum < $$(@:.hash=.inputs) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+
+$(eval $(call flow_stamp,platform,$(PLATFORM_INPUTS),$(FLOW_PLATFORM)))
+$(eval $(call flow_stamp,synth,$(SYNTH_INPUTS) $$(FLOW_RTL),$(FLOW_SETTINGS)))
+$(eval $(call flow_stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_SETTINGS)))
+$(eval $(call flow_stamp,place,$(PLACE_INPUTS),$(FLOW_SETTINGS)))
+
+# Platform
+platform: $(FLOW_STAMPS)/platform.done
+
+$(FLOW_STAMPS)/platform.done: $(FLOW_STAMPS)/platform.hash
+	@echo "flow: deriving the seven-layer platform"
+	tclsh $(ROOT)/flow/platform/derive_platform.tcl $(FLOW_PLATFORM)
+	touch $@
+
+# Synthesis
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.hash $(FLOW_STAMPS)/platform.done
+	@echo "flow: synthesis"
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	$(call flow_run,scripts/synth_report.tcl,1_4_synth_report)
+
+# Floorplan, scan swap and power grid
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.hash $(FLOW_RESULTS)/1_synth.odb
+	@echo "flow: floorplan"
+	$(call flow_run,scripts/outline.tcl,2_0_outline)
+	$(ORFS) do-floorplan
+
+# Placement
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.hash $(FLOW_RESULTS)/2_floorplan.odb
+	@echo "flow: placement"
+	$(ORFS) do-place
+	$(call flow_run,scripts/place_report.tcl,3_6_place_report)
+
+# Floorplan and scan targets
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	$(call flow_run,check/check_floorplan.tcl,check_floorplan)
+
+# The check must fail on a floorplan with a macro in R180 and a texture pin on the north edge.
+FLOORPLAN_CASE = $(ROOT)/tests/cases/check_floorplan_rotated_macro.def
+FLOORPLAN_CASE_LOG = $(FLOW_WORK)/check_floorplan_case.log
+
+check-floorplan-case: $(FLOW_STAMPS)/platform.done
+	@echo "flow: check_floorplan on $(notdir $(FLOORPLAN_CASE)), which must fail"
+	@mkdir -p $(FLOW_WORK)
+	@if $(call flow_run,check/check_floorplan.tcl,check_floorplan_case) \
+	    CHECK_DESIGN=$(FLOORPLAN_CASE) CHECK_FLOORPLAN=$(FLOORPLAN_CASE) > $(FLOORPLAN_CASE_LOG) 2>&1; then \
+	  echo "flow: check_floorplan passed the bad case, see $(FLOORPLAN_CASE_LOG)"; exit 1; fi
+	@grep "check_floorplan: FAIL" $(FLOORPLAN_CASE_LOG)
+	@grep -q "FAIL ten macros, each R0 or MY" $(FLOORPLAN_CASE_LOG)
+	@grep -q "FAIL pins on their edges" $(FLOORPLAN_CASE_LOG)
+	@echo "flow: check_floorplan failed on the rotated macro and the misplaced pin, as it must"
+
+# Flow run for continuous integration
+flow-ci: place check-floorplan check-floorplan-case
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

@@ -1,7 +1,7 @@
 // Tile-mapping update engine
 
 module tme #(
-  parameter RANGES_PER_PASS = 2
+  parameter RANGES_PER_PASS = 1
 ) (
   // clock and reset
   input  wire           clk,

@@ -1,7 +1,7 @@
 // Range matcher
 
 module tme_matcher #(
-  parameter RANGES_PER_PASS = 2
+  parameter RANGES_PER_PASS = 1
 ) (
   input  wire           clk,
   input  wire           rst_n,

@@ -11,3 +11,35 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include checks/checks.mk
+
+# Continuous integration
+SIGNOFF_OUT := $(BUILD)/signoff
+PLACED_DB   := $(BUILD)/flow/results/asap7/tme/base/3_place.odb
+CI_STEPS    := ci-function flow-ci ci-early check-four-state checks-bad-inputs
+
+.PHONY: ci ci-function ci-early $(CI_STEPS)
+
+# Bench, coverage and mutants on the RTL
+ci-function:
+	signoff run signoff/tme.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
+
+# Constraints and taps on the placed database
+ci-early: flow-ci
+	signoff run signoff/tme.toml --early $(PLACED_DB) --out $(SIGNOFF_OUT)/ci-early
+
+# Run every step, then print the count of passed and failed steps
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Layout picture for the README, scaled from the flow's placement picture
+picture: doc/images/tme_placed.png
+
+doc/images/tme_placed.png: $(BUILD)/flow/reports/asap7/tme/base/3_place.png
+	convert $< -resize 800x -colors 64 -strip $@

@@ -1,0 +1,60 @@
+# Narbonne-TME
+
+Narbonne-TME (block `tme`) is the tile-mapping update engine of a GPU's
+memory-management partition. It applies batched MAP and UNMAP commands for
+64 KB tiles to the page tables, four PTEs a cycle, invalidates the 16 texture
+translation caches by virtual range with a 2,048-entry shadow-tag store that
+it sweeps in 64 cycles, and orders both against sampling with fences. It is
+closed as one flat block on ASAP7 with a seven-layer stack (M1 to M7) at
+850 MHz, with ten SRAM macros.
+
+![Placed tme, 286.2 x 143.1 um](doc/images/tme_placed.png)
+
+The block is **not signed off**. The RTL, testbench, protocol models and the
+flow through placement are in place; clock tree, routing, GDS and the full
+sign-off run are open.
+
+## Targets and results
+
+| Target | Required | Measured | Run | Commit |
+|---|---|---|---|---|
+| Placed instances | about 50,000 | 49,758 cells and 5,229 taps | runs/trial_synthesis.rst | 4b8b093 |
+| `RANGES_PER_PASS` | 1 to 4, nearest 50,000 cells | 1 | runs/trial_synthesis.rst | 4b8b093 |
+| Setup at SS after placement (ideal clocks) | WNS no worse than about -60 ps | +43.3 ps, TNS 0 | runs/trial_synthesis.rst | 4b8b093 |
+| Outline | 2:1 at 52% starting utilization | 286.20 x 143.10 um die, 51.97% at floorplan | `make check-floorplan` | 4b8b093 |
+| PTE rate | 4 a cycle | 4.000 (`FIGURE pte_per_cycle`) | `signoff --only lock,design,bench` | 4b8b093 |
+| Sweep | 64 cycles without reports | 64 (`FIGURE sweep_cycles`) | `signoff --only lock,design,bench` | 4b8b093 |
+| SLVT share | at most 35% of cells | 5.8% after placement | runs/trial_synthesis.rst | 4b8b093 |
+| Strap share of tracks | at most a fifth on M4 to M7 | M4 0%, M5 6.1%, M6 14.0%, M7 11.9% | `make check-floorplan` | 4b8b093 |
+| Setup and hold at SS and FF, routed | no negative slack | not run | | |
+| Insertion delay | 350 ps core, 420 ps `cfg_clk` | not run (no clock tree) | | |
+| Static IR drop | at most 3% per rail | not run | | |
+| Scan chains | eight, each within 10% of the mean | not stitched | | |
+| No shape above M7 in the GDS | none | no GDS yet | | |
+
+SRAM timing rests on typical-only views derated by 10%, so every SRAM path
+figure is an estimate.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: bench, coverage and mutants under sign-off, the flow through placement, the floorplan check, early sign-off on the placed database, the four-state simulation and the project checks on their bad inputs |
+| `make bench` | the testbench alone (Verilator), eight runs |
+| `make model` | the two Murphi models (needs the Debian package `rumur`, which the target installs) |
+| `make platform synth floorplan place` | the seven-layer platform and the flow stages, each rerun when its inputs change |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+
+The design is flat, so there is no hierarchy to time flat.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off:
+only `SIGNOFF PASS` is signed off. It also needs OpenROAD with the OpenROAD
+flow scripts and their asap7 platform (`$FLOW_HOME`), Yosys, Verilator,
+Icarus Verilog, KLayout, rumur and ImageMagick (for the picture).
+
+## Documents
+
+The plan, interface, protocol models, integration notes and review table are
+in `doc/` (reStructuredText). Run records are in `runs/`.

@@ -5,8 +5,10 @@ Narbonne-TME design review
 The plan was reviewed against the requirements before design work started,
 and again after it changed. Each row gives a failing case that the review
 showed, its severity, the fix now in the plan, and the testbench run (by its
-``+test`` plusarg) or the run record that covers it. The testbench and the
-runs named here are not yet in place, so no row is covered yet.
+``+test`` plusarg), model run or flow check that exercises it.
+
+The testbench passes all eight runs at commit 4b8b093 under
+``signoff run signoff/tme.toml --only lock,design,bench``.
 
 First review
 ============
@@ -26,10 +28,14 @@ First review
        FENCE completes while the cache holds a stale translation.
      - serious
      - Every fill taken during a pass is compared with its ranges as it is
-       taken. A pass completes only when every report taken before its last
-       row read has been compared and every resulting invalidate has left.
-     - ``+test=review``, and the counterexample of the protocol model
-       (``make model``). Not yet in place.
+       taken. A pass completes only when every fill taken up to the end of
+       its last row read has been compared and every resulting invalidate has
+       left.
+     - ``+test=reports`` (an in-range fill into an already swept row
+       mid-pass), and the counterexample of the sweep model with the compare
+       at entry switched off (``make model-faults``,
+       ``sweep_no_entry_compare``). The protocol model shows no R1
+       counterexample once the retire target is in place.
    * - R2
      - Reports preempt the sweep whenever a bank queue is half full and stall
        all four banks. At 0.5 reports a cycle on one bank the sweep never
@@ -38,9 +44,10 @@ First review
      - All four banks take report slots together, at least one sweep read
        follows every slot, and ``tex_rpt_ready`` falls when a queue is full.
        A pass takes at most 192 cycles.
-     - ``+test=linkstress`` (all links at full report rate during
-       back-to-back passes), and the progress check of the pipeline model.
-       Not yet in place.
+     - ``+test=reports`` (all 16 links at full report rate during
+       back-to-back passes, each pass at most 192 cycles from row 0 to row 63,
+       186 seen), and the progress check of the sweep model
+       (``sweep_rows_no_read_after_slot``).
    * - R3
      - An UNMAP of three tiles that ends inside a line, then INVALIDATE and
        FENCE, with the other queue idle. The line never closes and the queue
@@ -48,8 +55,7 @@ First review
      - serious
      - The open line closes when the next command of its queue is not a MAP
        or UNMAP into the same line, or when the queue is empty.
-     - ``+test=review`` under the watchdog, and ``+test=backpressure``. Not
-       yet in place.
+     - ``+test=backpressure``.
    * - R4
      - A FENCE that completes in a core cycle with ``cfg_phase`` low loses its
        one-cycle strobe before the next ``cfg_clk`` edge. An AXI write strobe
@@ -58,8 +64,8 @@ First review
      - Crossings carry levels or counts held in the sending domain.
        Configuration requests act in one core cycle, qualified by
        ``cfg_phase``.
-     - ``+test=review`` (fences on both phases, each counted once with
-       ``cfg_irq``, and ``RETIRE_CLEAR`` acting once). Not yet in place.
+     - ``+test=fences`` (fences on both phases, each counted once with
+       ``cfg_irq``, and ``RETIRE_CLEAR`` acting once).
    * - R5
      - ``cfg_rst_n`` during a 1,024-tile MAP held back by ``wr_ready`` sends
        the remaining lines near address 0, and a FENCE that completes during
@@ -67,14 +73,14 @@ First review
      - serious
      - Each command carries the base captured at dispatch. Fence completions
        are counted in the core domain and only ``rst_n`` clears them.
-     - ``+test=resets``. Not yet in place.
+     - ``+test=config_reset``.
    * - R6
      - ``rst_n`` alone empties the shadow store while the caches keep their
        entries, so later INVALIDATEs miss them.
      - serious
      - The clear walk after ``rst_n`` sends each link all 16 groups with full
        masks before reports are taken.
-     - ``+test=resets``. Not yet in place.
+     - ``+test=core_reset``.
    * - R7
      - ``rst_n`` alone also reset the configuration domain, so a pending write
        response or a lone write address was lost while the master was not in
@@ -83,8 +89,8 @@ First review
      - ``rst_n`` holds ``cfg_phase`` at 0, so ``cfg_clk`` stops and the
        configuration domain keeps its state. ``cfg_rst_n`` alone resets that
        domain and must be low for two ``cfg_clk`` edges with ``rst_n`` high.
-     - ``+test=resets`` (a response pending across ``rst_n``, and the
-       power-up order). Not yet in place.
+     - ``+test=core_reset`` (a write response and a lone write address
+       pending across ``rst_n``).
    * - R8
      - A chain that ends on a ``cfg_clk`` flop gives its scan port a register
        70 to 94 ps after the mean ``clk`` arrival, beyond the 59 ps allowed at
@@ -92,8 +98,9 @@ First review
      - serious
      - The ``cfg_clk`` flops form a segment in the middle of one chain, with a
        lockup latch on each side.
-     - The scan target script and the sign-off clocks check in ``func``,
-       recorded in ``runs/``. Not yet run.
+     - Not a testbench case. The scan-chain stitching and the sign-off
+       clocks check in ``func``. Not run yet, because the chains are not
+       stitched.
    * - R9
      - The core budget left out the clock-path derate across the die, and the
        SRAM figure rests on a typical-only view while the cells are 1.40 to
@@ -101,8 +108,8 @@ First review
      - minor
      - A budget of 1,053 ps of nominal delay across the die, about 70 ps of
        extra slack on SRAM paths, and every SRAM figure marked as an estimate.
-     - Derived in the block specification, Sizes and margins. Routed timing
-       at SS by path group in ``runs/``, not yet run.
+     - Derived in the block specification, Sizes and margins, and the slack
+       at SS in the run records (placement only so far).
    * - R10
      - Short or unaligned MAP batches fall to two PTEs a cycle when every line
        drains two beats, and a single-port command queue moves at most half a
@@ -110,9 +117,9 @@ First review
      - minor
      - A beat with no enabled byte is skipped. The rate of four PTEs a cycle
        is stated for line-aligned MAPs of 64 tiles with ``wr_ready`` high.
-     - ``+test=review`` (a 12-tile MAP from tile 6 sends exactly the enabled
-       beats) and ``+test=workload`` (``FIGURE pte_per_cycle``). Not yet in
-       place.
+     - ``+test=backpressure`` (a 12-tile MAP from tile 6 sends four beats
+       with the expected enables) and ``+test=workload``
+       (``FIGURE pte_per_cycle 4.000``).
 
 Second review
 =============
@@ -134,14 +141,16 @@ Second review
      - INVALIDATE carries a retire target and is dispatched only when the
        counter of its context has reached it. A cache retires a sample only
        after the fill reports of the entries it used have been taken.
-     - ``+test=review``, and the protocol model. Not yet in place.
+     - ``+test=fences`` (a fill report held back, and a fill report behind
+       a full queue), and the counterexample of the protocol model with the
+       retire wait switched off (``protocol_no_retire_wait``).
    * - S2
      - Clearing ``CONTROL.ENABLE`` stops the sequencer while a dispatched PTE
        waits in an open line, which then never closes.
      - serious
      - Every open line is closed when the sequencer stops.
-     - ``+test=backpressure`` and ``+test=resets`` (through ``cfg_rst_n``).
-       Not yet in place.
+     - ``+test=fences`` (the engine disabled with an open line and a waiting
+       MAP into it).
    * - S3
      - A core reset in the middle of traffic clears the retire counters, so
        retires are lost and later targets are never reached or are reached
@@ -149,11 +158,17 @@ Second review
      - serious
      - The retire counters and their input registers keep counting through
        ``rst_n``. ``RETIRE_CLEAR`` clears them one context at a time.
-     - ``+test=resets``. Not yet in place.
+     - ``+test=core_reset`` (retires counted during the reset, and a fence
+       target honoured after it), and the counterexample of the protocol
+       model with the counters cleared by ``rst_n``
+       (``protocol_rst_clears_retire``).
    * - S4
      - With whole M7 straps as supply pins, IR analysis feeds the grid along
        the whole of M7 and hides the drop along it.
      - serious
      - Only the strap end segments at the north and south edges are pins, and
        the analysis is fed there only. The grid is sized from that result.
-     - IR analysis record in ``runs/``. IR has not been run yet.
+     - The flow places supply pins at the M7 strap ends only, and
+       ``make check-floorplan`` checks them (item "supply pins only at the
+       ends of M7 straps on the north and south edges"). IR drop has not been
+       run yet.

@@ -109,13 +109,21 @@ configuration reset alone stops the engine at the next command boundary.
 Texture units
 =============
 
-Each texture unit must keep three rules:
+Each texture unit must keep these rules:
 
 * A sample is retired only after the fill report of every entry that it used
   has been taken by the engine. The ordering of INVALIDATE and FENCE depends on
   this.
+* A prefetch counts as used by the sample that caused it, so that sample is
+  retired only after the prefetch's fill report has been taken. The retire
+  target covers only fills that counted samples used, and any other fill
+  that read an old PTE can leave a stale translation behind a completed FENCE.
 * An invalidate is taken in the cycle in which it arrives. There is no ready,
   and an invalidate can arrive in any cycle.
+* An invalidate of an entry whose page walk is outstanding is ignored. The
+  walk's fill report follows and is handled like any other fill.
+* No evict report is sent for an entry that an invalidate dropped. The engine
+  keeps the stale tag, which costs only a redundant invalidate later.
 * A report is held on its link until the engine takes it.
 
 An invalidate can name entries that no longer match, and the cache only
@@ -123,6 +131,21 @@ refetches them.
 
 The links are ordered along the south edge by bank. Links 0, 4, 8 and 12 lie
 under bank 0, links 1, 5, 9 and 13 under bank 1, and so on.
+
+Driver
+======
+
+An update of a context is submitted as its MAP or UNMAP commands, an
+INVALIDATE of the changed range and a FENCE. The driver must keep two rules
+for every such update:
+
+* The retire target of the INVALIDATE counts every sample of that context
+  issued before the update is submitted, since the last ``RETIRE_CLEAR`` of
+  the context.
+* No further sample of that context is issued until the FENCE that follows
+  the INVALIDATE completes. Samples retire out of order across the links, so
+  a later sample could otherwise retire early and bring the counter up to the
+  target while an earlier fill report is still held.
 
 Write link
 ==========

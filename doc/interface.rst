@@ -464,7 +464,7 @@ Its range then waits for a pass, and later commands of ``q`` may be
 dispatched, except that a FENCE waits for the pass.
 
 A pass takes up to ``RANGES_PER_PASS`` waiting ranges (a parameter of ``tme``
-from 1 to 4, default 2). It takes the oldest first within each queue and
+from 1 to 4, default 1). It takes the oldest first within each queue and
 alternates which queue is served first. While the pass waits to start, reports
 are not taken. The pass then reads rows 0 to 63, one row a cycle when no report
 contends. A stored tag hits a range when it is valid, its context equals the
@@ -477,16 +477,20 @@ invalidate of row 63 leaves exactly 63 cycles after that of row 0 of the same
 pass. The testbench prints ``FIGURE sweep_cycles``, the cycle of the row-63
 invalidate less the cycle of the row-0 invalidate plus one, for a pass whose
 ranges hit a tag in row 0 and in row 63. It must be at most 64. Under full
-report load a pass takes at most 192 cycles.
+report load a pass takes at most 192 cycles, counted from its first row read.
+The report drain while the pass waits to start comes ahead of these cycles and
+takes at most about 40 cycles under full load.
 
-Every fill taken while a pass is active is compared with the ranges of that
-pass as it is taken, and a hit sends the cache an invalidate of that entry.
-That invalidate may wait behind the sweep invalidates of its link.
+Every fill taken from the start of a pass up to the edge that ends its last
+row read is compared with the ranges of that pass as it is taken, and a hit
+sends the cache an invalidate of that entry. That invalidate may wait behind
+the sweep invalidates of its link. A fill taken later is not compared and does
+not delay the pass.
 
-A pass is complete when its last row has been read, every report taken before
-that read has been compared, and every invalidate that resulted has left the
-port. Each of its ranges is then complete. ``STATUS.PASS_ACTIVE`` is high while
-a pass runs.
+A pass is complete when its last row has been read, every fill taken up to the
+edge that ends that read has been compared, and every invalidate that resulted
+has left the port. Each of its ranges is then complete. ``STATUS.PASS_ACTIVE``
+is high while a pass runs.
 
 Fences and retire counters
 ==========================
@@ -638,6 +642,9 @@ other time.
   flight pauses and completes after release.
 * The retire counters keep counting.
 * After release, the clear walk runs.
+* Reports already taken are lost with the report queues, which is safe
+  because the clear walk invalidates every cache entry. A report held on a
+  link is taken after the walk.
 
 ``cfg_rst_n`` alone:
 
@@ -721,7 +728,7 @@ Where requests meet
      - No pass runs during the walk.
    * - One pass
      - Ranges of both queues
-     - Shared, oldest first within each queue, alternating the first queue.
+     - Taken oldest first within each queue, alternating the first queue.
    * - One retire counter
      - Several links retire the context in one cycle
      - Each retire counts.

@@ -63,9 +63,11 @@ texture links sit on the south edge. Each unit is a separate module under
      - ``tme_clkdiv``
      - Makes ``cfg_phase`` and, through a clock gate, ``cfg_clk``.
 
-``RANGES_PER_PASS`` is a parameter of ``tme`` between 1 and 4. It is planned
-at 2 and is fixed after trial synthesis to bring the cell count nearest the
-estimate. The range rate follows from it.
+``RANGES_PER_PASS`` is a parameter of ``tme`` between 1 and 4. It was planned
+at 2 and is set to 1 after trial synthesis, which brings the placed cell count
+nearest the estimate (49,758 cells at 1 and 57,503 at 2). A pass then carries
+one range, so the engine retires one range each 64-cycle sweep without report
+traffic.
 
 Memories
 ========
@@ -145,8 +147,8 @@ hit register, link output register). The limit is six.
 Sweep reads and report updates share the banks. A report costs its bank one
 read and one write. Reports are applied in report slots that all four banks
 take together, one read-modify-write in each bank, and at least one sweep read
-follows every report slot. Each link has a small report queue (four entries are
-planned), and ``tex_rpt_ready`` of that link falls when its queue is full.
+follows every report slot. Each link has a report queue of four entries, and
+``tex_rpt_ready`` of that link falls when its queue is full.
 
 Ordering and hazards
 ====================
@@ -187,19 +189,26 @@ earlier commands of ``q`` has been accepted on the write link and the retire
 counter of its context has reached the target. Its range then enters the range
 queue of ``q``, and later commands of ``q`` may be dispatched.
 
-A pass loads up to ``RANGES_PER_PASS`` ranges, oldest first within each range
-queue, and alternates which queue is served first. Before the pass starts,
-report intake stops until every report already accepted has been written to
-its bank. A tag hits when it is valid, its context equals the range context
-and its tile lies within the bounds.
+A pass loads its ranges when it stops report intake, up to
+``RANGES_PER_PASS`` of them, oldest first within each range queue and
+alternating which queue is served first. A range that arrives later waits for
+the next pass. The pass starts once every report already accepted has been
+written to its bank. A tag hits when it is valid, its context equals the range
+context and its tile lies within the bounds.
 
-Every fill that a link accepts while a pass is active is compared with the
-ranges of that pass as it is taken, and a hit is sent to its cache as an
-invalidate. Such an invalidate may wait behind the sweep invalidates of the
-same link, and report intake of that link stops while the waiting invalidates
-could overflow. A pass is complete when its last row has been swept, every
-report accepted before that row was read has been compared, and every
-resulting invalidate has left the port.
+A pass is active from its start through the cycle of its last row read. Every
+fill that a link accepts in that time is compared with the ranges of the pass
+as it is taken, and a hit is sent to its cache as an invalidate. This includes
+a fill taken at the edge that ends the read of its own row, because the sweep
+has read that row without it. Later fills are not compared and the pass does
+not wait for them, so a report stream cannot hold a pass open. A pass is
+complete when its last row has been read and every invalidate from the sweep
+and from the compare has left the port.
+
+Reports of one link are written to the banks in the order in which they were
+taken. On each link, sweep invalidates have priority over invalidates from the
+compare. A compare invalidate waits in a small queue of its link, and report
+intake of that link stops while the waiting invalidates could overflow.
 
 The shadow store may hold tags that a cache has already dropped, because a
 stale tag costs only a redundant invalidate. It must never lack a tag that a
@@ -208,14 +217,17 @@ cache holds.
 The retire target of INVALIDATE was added after the second review. A fill
 whose page walk read a PTE before the UNMAP write was accepted can be reported
 after the pass has swept its row and completed, so the cache keeps a stale
-translation while the fence behind it is released. The rule for the texture
-caches closes this case. A cache retires a sample only after the fill report of
-every entry that the sample used has been accepted. When the counter reaches
-the target, every fill used by the counted samples has therefore been taken,
-and it is either in the store before the pass starts or compared during the
-pass. Note that the mechanism covers only fills used by samples that the target
-counts. A fill that no counted sample used and that is reported after the pass
-is not caught, and software must choose the target with this in mind.
+translation while the fence behind it is released. The target closes this
+case together with a rule for the texture caches, which retire a sample only
+after the fill report of every entry that the sample used has been accepted.
+When the counter reaches the target, every fill used by the counted samples
+has therefore been taken, and it is either in the store before the pass starts
+or compared during the pass.
+
+The fix covers only fills that a counted sample used. A fill that read the old
+PTE for a prefetch or for a sample outside the target, and that is reported
+after the pass, can still leave a stale translation. The Narbonne-TME
+integration notes forbid such fills (Texture units, Driver).
 
 Fences and retire counters
 --------------------------
@@ -247,10 +259,9 @@ Protocol models
 ---------------
 
 The message protocol (reports, invalidates, retires and fences) and the sweep
-and read-modify-write pipeline are model-checked in Murphi before
-``tme_tags``, ``tme_matcher``, ``tme_broadcast`` and ``tme_fence`` are
-written. The models, what they decided and what they leave out are described
-in Narbonne-TME protocol models. Each counterexample becomes a testbench case.
+and read-modify-write pipeline are model-checked in Murphi. The models, what
+they decided and what they leave out are described in Narbonne-TME protocol
+models. Each counterexample becomes a testbench case.
 
 Clocks
 ======
@@ -336,7 +347,10 @@ Floorplan
 
 The die is a 2:1 rectangle at 52% starting utilization (cells, taps and macros
 over the core). The estimate in Sizes and margins gives about 275 x 137.5 um.
-The outline is fixed at RTL freeze from the synthesized area.
+The flow derives the outline from the synthesized area, and the trial
+synthesis at ``RANGES_PER_PASS`` = 1 gave a 286.20 x 143.10 um die with a
+284.04 x 140.94 um core, at 51.97% utilization at floorplan. The outline is
+fixed only at RTL freeze.
 
 The macro signal pins all lie on one vertical edge on M4, so the macros keep
 R0 or MY and are placed in facing pairs with a logic channel between
@@ -428,12 +442,13 @@ estimate rounded to. At 52% utilization the core is then
 is 37,823 um2, or 275 x 137.5 um. The difference is under 1% and lies well
 inside the error of the cell estimate.
 Tap cells (at most 25 um apart in each row) add about 200 um2, which the
-estimate leaves out. These are estimates, and the outline is replaced at RTL
-freeze by one derived from the synthesized area.
+estimate leaves out. These are estimates, and the trial outline given in
+Floorplan takes their place.
 
 The floorplan fits the estimated outline. The west third is about 92 um wide.
 The four tag banks take 133 um of width, which leaves about 50 um for channels
-A and B and the macro halos in a die 275 um wide. The pins fit their edges. At
+A and B and the macro halos in a die 275 um wide, and about 59 um in the
+284.04 um width of the trial core. The pins fit their edges. At
 two M5 tracks (96 nm) a pin, the 236 pins of the four links under one bank
 need 22.7 um of its 33.25 um width.
 
@@ -463,10 +478,17 @@ Sweep rate
 
 One pass sweeps 64 rows in 64 cycles when no report contends. Under full
 report load each report slot takes two cycles (a read and a write) and is
-followed by one sweep read, so a pass takes at most 3 x 64 = 192 cycles. With
-``RANGES_PER_PASS`` at 2, a pass retires up to two ranges, about 26 million
-ranges a second without reports and 8.9 million under full load, before the
-load and drain cycles of each pass.
+followed by one sweep read, so a pass takes at most 3 x 64 = 192 cycles,
+counted from its first row read.
+
+The report drain before the pass starts comes ahead of this count. A bank then
+holds at most 16 accepted reports (four links of four), which take 32 cycles of
+report slots, so with the pipeline stages the drain takes at most about 40
+cycles under full load. The longest drain measured so far is 35 cycles.
+
+With ``RANGES_PER_PASS`` at 1, a pass retires one range. That is about 13.3
+million ranges a second without reports and 4.4 million under full load, not
+counting the range load and the report drain of each pass.
 
 Write rate
 ----------

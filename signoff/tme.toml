@@ -50,3 +50,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after synthesis"
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_entry", "scan_lockup_exit"]
+reason = "lockup latches on each side of the cfg_clk segment of scan chain 2"

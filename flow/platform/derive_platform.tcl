@@ -2,7 +2,9 @@
 # Seven-layer ASAP7 platform
 
 set usage "usage: tclsh derive_platform.tcl OUTDIR | tclsh derive_platform.tcl -check TECH_LEF"
-set removed_layers {M8 V7 V8 M9 V9}
+# Pad goes too, because it is reached only through M9. Kept, it would be a routing layer right
+# above M7 with no cut layer between them, and the router's pin access stops on any M7 pin.
+set removed_layers {M8 V7 V8 M9 V9 Pad}
 set tech_name asap7_tech_1x_201209.lef
 
 proc fail {message} {

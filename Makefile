@@ -42,4 +42,4 @@ ci:
 picture: doc/images/tme_placed.png
 
 doc/images/tme_placed.png: $(BUILD)/flow/reports/asap7/tme/base/3_place.png
-	convert $< -resize 800x -colors 64 -strip $@
+	magick $< -resize 800x -colors 64 -strip $@

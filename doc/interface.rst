@@ -492,6 +492,13 @@ edge that ends that read has been compared, and every invalidate that resulted
 has left the port. Each of its ranges is then complete. ``STATUS.PASS_ACTIVE``
 is high while a pass runs.
 
+A pass completes within 256 cycles of its start, which covers the report drain,
+the sweep under full report load and the last invalidates. Because the first
+queue alternates, a waiting range is taken by the first or the second pass that
+starts after it, however many ranges the other queue holds. An INVALIDATE
+whose earlier writes have been taken and whose retire target is reached
+therefore completes within 800 cycles of being taken.
+
 Fences and retire counters
 ==========================
 
@@ -511,7 +518,9 @@ MAP or UNMAP is complete when all its PTE writes have been taken, and an
 INVALIDATE when its pass is complete. The queue dispatches nothing after a
 FENCE until it completes. On completion ``FENCE_COUNT`` of the queue
 increments. Commands of one queue complete in order as far as a fence can
-show, and the two queues are independent.
+show, and the two queues are independent. A FENCE whose earlier commands are
+complete and whose retire target is reached completes within 32 cycles of
+being taken, whatever the other queue holds.
 
 Registers
 =========

@@ -12,6 +12,10 @@ module tme_tb;
   localparam int WRITE_RANDOM = 2;
   localparam int WRITE_BURSTS = 3;
 
+  // completion bounds in core cycles
+  localparam int FENCE_BOUND = 32;
+  localparam int INVALIDATE_BOUND = 800;
+
   // ports
   logic clk = 0;
   logic rst_n = 0;
@@ -131,6 +135,7 @@ module tme_tb;
   int command_turn = 0;
   int commands_accepted = 0;
   longint command_stalls = 0;
+  longint command_taken_cycle [2] = '{-1, -1};
 
   // write sink
   int write_mode = WRITE_HIGH;
@@ -249,6 +254,7 @@ module tme_tb;
       model.command(cmd_queue, cmd_data);
       void'(command_queue[cmd_queue].pop_front());
       command_taken = 1;
+      command_taken_cycle[cmd_queue] = cycle;
       commands_accepted++;
     end
     else if (cmd_valid && rst_n && powered)
@@ -645,6 +651,29 @@ module tme_tb;
   task automatic wait_issued_fences(int queue, int limit, string what);
     wait_sent(limit);
     wait_fences(queue, model.fences_issued[queue], limit, what);
+  endtask
+
+  // Fail when a FENCE_COUNT read that starts a bound after a given cycle still
+  // shows the last issued fence open, since the count is read at some cycle
+  // between the read address and the read data.
+  task automatic wait_fence_bound(int queue, longint from, int bound, string what);
+    axi_request read;
+    int wanted;
+    longint seen;
+    wanted = model.fences_issued[queue];
+    seen = cycle;
+    while (model.fences_seen[queue] < wanted) begin
+      read = read_request(queue ? REG_FENCE_COUNT_ASYNC : REG_FENCE_COUNT_GFX);
+      axi_wait(read, "fence count");
+      seen = read.done_cycle;
+      if (model.fences_seen[queue] < wanted && read.address_cycle >= from + bound) begin
+        fail($sformatf("%s: fence of queue %0d open %0d cycles after cycle %0d, bound %0d", what, queue,
+                       read.address_cycle - from, from, bound));
+        return;
+      end
+    end
+    $display("[%0d] %s: fence of queue %0d seen complete %0d cycles after cycle %0d", cycle, what, queue,
+             seen - from, from);
   endtask
 
   task automatic drain(int limit, string what);
@@ -1182,6 +1211,7 @@ module tme_tb;
 
   // Write back-pressure and line closing
   task automatic test_backpressure();
+    int taken;
     longint invalidates_before;
     longint earlier;
     int mark;
@@ -1247,12 +1277,15 @@ module tme_tb;
     case_begin("full command queue with the engine disabled");
     reg_write(REG_CONTROL, 3'b110);
     earlier = command_stalls;
+    taken = commands_accepted;
     for (int i = 0; i < 300; i++)
       send(0, map_command(5, 7000 + 3 * i, 1));
     send(0, fence_command(5, retired(5)));
     wait_cycles(400);
     if (command_stalls == earlier)
       fail("cmd_ready never fell with 300 commands waiting");
+    if (commands_accepted - taken < 256)
+      fail($sformatf("graphics queue took %0d commands with the engine disabled", commands_accepted - taken));
     $display("[%0d] %0d commands accepted, %0d waiting", cycle, commands_accepted, command_queue[0].size());
     reg_write(REG_CONTROL, 3'b111);
     drain(6000, "full command queue");
@@ -1281,6 +1314,8 @@ module tme_tb;
     longint row_zero [$];
     longint row_end [$];
     longint longest;
+    longint row_group;
+    int fill_entries [LINKS][$];
     axi_request status;
 
     case_begin("R1 in-range fill into a swept row mid-pass");
@@ -1384,6 +1419,67 @@ module tme_tb;
     for (int c = 0; c < LINKS; c++)
       if (model.cache_count(c) != 0)
         fail($sformatf("cache %0d holds %0d entries after a full-range INVALIDATE", c, model.cache_count(c)));
+    case_end();
+
+    // Link 8 holds a hit in every group, so its sweep invalidates run for all
+    // of rows 32 to 47 and its fill hits of row 32 must wait behind them.
+    case_begin("in-range fills on every link during a pass");
+    quiet_links();
+    wait_reports();
+    links[0].script_fill(0, 6, 7000);
+    links[12].script_fill(120, 6, 7001);
+    for (int g = 0; g < 16; g++)
+      links[8].script_fill(8 * g, 6, 7002 + g);
+    wait_reports();
+    log_invalidates = 1;
+    invalidate_log.delete();
+    send(0, invalidate_command(6, 7000, 7999, retired(6)));
+    send(0, fence_command(6, retired(6)));
+    wait_invalidate(0, 0, 0, 0, 2000, row_first);
+    if (row_first < 0)
+      fail("no row 0 invalidate");
+
+    // start fills into groups 0 to 3, most of them after their rows are swept
+    foreach (fill_entries[c])
+      fill_entries[c].delete();
+    for (int c = 0; c < LINKS; c++)
+      if (c != 8)
+        for (int i = 0; i < 12; i++) begin
+          fill_entries[c].push_back(8 * (i % 4) + 1 + i / 4);
+          links[c].script_fill(8 * (i % 4) + 1 + i / 4, 6, 7100 + 16 * c + i, 5);
+        end
+
+    // fill row 32 of link 8 once its sweep invalidate has left
+    wait_invalidate(8, 0, 0, row_first, 2000, row_group);
+    if (row_group < 0)
+      fail("no row 32 invalidate on link 8");
+    for (int s = 1; s < 8; s++) begin
+      fill_entries[8].push_back(s);
+      links[8].script_fill(s, 6, 7300 + s);
+    end
+    wait_invalidate(12, 15, 0, 0, 3000, row_last);
+    if (row_last < 0)
+      fail("no row 63 invalidate");
+
+    // End the window six cycles before the row 63 invalidate, because its read ended no earlier.
+    row_last -= 6;
+    model.set_pass_window(0, row_first, row_last);
+    for (int c = 0; c < LINKS; c++) begin
+      int in_pass;
+      in_pass = 0;
+      foreach (fill_entries[c][i]) begin
+        longint fill;
+        fill = model.cache_fill_cycle[c][fill_entries[c][i]];
+        if (fill >= row_first && fill <= row_last)
+          in_pass++;
+      end
+      if (in_pass < 2)
+        fail($sformatf("link %0d took %0d in-range fills inside the pass", c, in_pass));
+    end
+    $display("[%0d] pass swept from cycle %0d to %0d, link 8 row 32 at %0d", cycle, row_first, row_last, row_group);
+    wait_issued_fences(0, 3000, "fence after fills in a pass");
+    wait_reports();
+    log_invalidates = 0;
     case_end();
   endtask
 
@@ -1558,6 +1654,57 @@ module tme_tb;
     reg_write(REG_CONTROL, 3'b111);
     wait_issued_fences(0, 3000, "fence after enable");
     write_mode = WRITE_HIGH;
+    case_end();
+
+    // Full report load on a context that no range names makes every pass long.
+    case_begin("graphics fences and STATUS beside asynchronous passes");
+    foreach (links[c]) begin
+      links[c].fill_percent = 100;
+      links[c].evict_percent = 20;
+      links[c].fill_contexts = '{13};
+      links[c].tile_low = 0;
+      links[c].tile_span = 4096;
+      links[c].entry_low = 0;
+      links[c].entry_span = ENTRIES;
+    end
+    for (int i = 0; i < 24; i++)
+      send(1, invalidate_command(9, 100 + i, 100 + i, retired(9)));
+    send(1, fence_command(9, retired(9)));
+    wait_sent();
+    wait_cycles(100);
+    for (int i = 0; i < 4; i++) begin
+      reg_expect(REG_STATUS, 32'h2, 32'h3, "STATUS in asynchronous passes with the graphics queue idle");
+      send(0, fence_command(3, retired(3)));
+      wait_sent();
+      wait_fence_bound(0, command_taken_cycle[0], FENCE_BOUND, "graphics fence beside asynchronous passes");
+      wait_cycles(29 + 17 * i);
+    end
+    reg_expect(REG_STATUS, 32'h2, 32'h2, "STATUS after the graphics fences");
+    foreach (links[c])
+      links[c].fill_percent = 0;
+    wait_issued_fences(1, 8000, "asynchronous passes");
+    case_end();
+
+    case_begin("one range served while the other queue has many waiting");
+    quiet_links();
+    wait_reports();
+    for (int queue = 0; queue < 2; queue++) begin
+      int other;
+      longint taken;
+      other = 1 - queue;
+      for (int i = 0; i < 32; i++)
+        send(queue, invalidate_command(4 + 5 * queue, 2000 + i, 2000 + i, retired(4 + 5 * queue)));
+      wait_sent();
+      wait_cycles(40);
+      send(other, invalidate_command(4 + 5 * other, 3000, 3000, retired(4 + 5 * other)));
+      wait_sent();
+      taken = command_taken_cycle[other];
+      send(other, fence_command(4 + 5 * other, retired(4 + 5 * other)));
+      wait_sent();
+      wait_fence_bound(other, taken, INVALIDATE_BOUND + FENCE_BOUND, "range beside a full range queue");
+      send(queue, fence_command(4 + 5 * queue, retired(4 + 5 * queue)));
+      wait_issued_fences(queue, 6000, "queue of many ranges");
+    end
     case_end();
   endtask
 

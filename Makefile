@@ -43,3 +43,26 @@ picture: doc/images/tme_placed.png
 
 doc/images/tme_placed.png: $(BUILD)/flow/reports/asap7/tme/base/3_place.png
 	magick $< -resize 800x -colors 64 -strip $@
+
+# Full sign-off from a clean checkout: every stage to GDS, the sign-off command, then the
+# project's own checks on the final layout
+FINAL_DIR     := $(BUILD)/flow/results/asap7/tme/base
+SIGNOFF_STEPS := signoff-run signoff-four-state check-scan-shift check-targets
+
+.PHONY: signoff signoff-run signoff-four-state
+
+signoff-run: finish
+	signoff run signoff/tme.toml --out $(SIGNOFF_OUT)/tme
+
+signoff-four-state: finish
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_NETLIST=$(FINAL_DIR)/6_final.v
+
+signoff: finish
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

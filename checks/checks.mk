@@ -17,6 +17,24 @@ OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 2
 
 .PHONY: check-four-state check-scan-shift check-targets checks-bad-inputs
 .PHONY: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad
+.PHONY: check-scan-stitch-bad check-targets-scan-ports-bad
+
+# Unstitched global placement for the scan cases
+# The flow stitches its chains inside global placement, so its own 3_3_place_gp.odb is
+# already stitched and the stitching script refuses it. The cases place the flow's
+# 3_2_place_iop.odb again without the hook and without the routability mode. The timing mode
+# stays on because it removes the synthesis buffers, and the stitching script needs the tie cells
+# on scan_out that lie behind them.
+CHECKS_GP_WORK := $(CHECKS_WORK)/scan_gp
+CHECKS_GP_DB   ?= $(CHECKS_GP_WORK)/results/asap7/tme/base/3_3_place_gp.odb
+ORFS_CHECKS_GP  = $(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=2,$(subst WORK_HOME=$(FLOW_WORK),WORK_HOME=$(ROOT)/$(CHECKS_GP_WORK),$(ORFS)))
+
+$(CHECKS_GP_WORK)/results/asap7/tme/base/3_3_place_gp.odb: $(CHECKS_RESULTS)/3_2_place_iop.odb $(CHECKS_RESULTS)/2_floorplan.sdc
+	@mkdir -p $(@D)
+	@echo "checks: placing $< again without stitching"
+	@cp $^ $(@D)/
+	@$(ORFS_CHECKS_GP) do-3_3_place_gp GPL_ROUTABILITY_DRIVEN=0 POST_GLOBAL_PLACE_TCL= \
+	  > $(CHECKS_GP_WORK)/place_gp.log 2>&1 || { echo "checks: placement failed, see $(CHECKS_GP_WORK)/place_gp.log"; exit 1; }
 
 check-four-state:
 	checks/four_state.sh $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST) --work $(CHECKS_WORK)/four_state_netlist)
@@ -36,7 +54,8 @@ check-targets:
 	  [ $$status -eq 0 ] && grep -q '^CHECK targets PASS' $(CHECKS_WORK)/targets.log
 
 # Each bad input must make its check fail, for the reason named
-checks-bad-inputs: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad
+checks-bad-inputs: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad \
+  check-scan-stitch-bad check-targets-scan-ports-bad
 	@echo "checks: every bad input failed as it must"
 
 # The divider phase without its reset leaves cfg_phase unknown after reset.
@@ -71,8 +90,35 @@ check-targets-bad:
 	    TARGETS_PLATFORM=$(CHECKS_PLATFORM) timeout 600 $(OPENROAD_CHECK) checks/targets.tcl \
 	    > $(CHECKS_WORK)/targets_bad.log 2>&1; then \
 	  echo "checks: targets passed the bad layout, see $(CHECKS_WORK)/targets_bad.log"; exit 1; fi
-	@for item in 'clk insertion' 'SLVT at most' 'straps at most' 'no shape above M7' 'eight scan chains' 'outline 2:1'; do \
+	@for item in 'clk insertion' 'SLVT at most' 'straps at most' 'no shape above M7' 'eight scan chains' 'every scan port' 'outline 2:1'; do \
 	  grep "^targets: FAIL $$item" $(CHECKS_WORK)/targets_bad.log || { echo "checks: no failure of '$$item'"; exit 1; }; \
 	done
 	@grep '^CHECK targets FAIL' $(CHECKS_WORK)/targets_bad.log
 	@echo "checks: targets failed on the bad layout, as it must"
+
+# Cut the cfg_clk chain after its segment, so the stitching check must find the faults
+check-scan-stitch-bad: $(CHECKS_GP_DB)
+	@mkdir -p $(CHECKS_WORK)/stitch_broken
+	@echo "checks: stitching and cutting $(CHECKS_GP_DB)"
+	@if ! SCAN_CASE_DB=$(CHECKS_GP_DB) RESULTS_DIR=$(CHECKS_WORK)/stitch_broken \
+	    timeout 600 $(OPENROAD_CHECK) tests/cases/scan/stitch_broken.tcl > $(CHECKS_WORK)/stitch_broken.log 2>&1; then \
+	  grep -E '^(Error|stitch_broken: FAIL)' $(CHECKS_WORK)/stitch_broken.log; \
+	  echo "checks: stitch_broken did not pass, see $(CHECKS_WORK)/stitch_broken.log"; exit 1; fi
+	@grep '^stitch_broken: found' $(CHECKS_WORK)/stitch_broken.log
+	@grep '^stitch_broken: PASS' $(CHECKS_WORK)/stitch_broken.log
+	@echo "checks: the stitching check failed on the cut chain, as it must"
+
+# The same cut, written out, leaves a scan_out port on a cfg_clk register
+check-targets-scan-ports-bad: $(CHECKS_GP_DB)
+	@mkdir -p $(CHECKS_WORK)/scan_port_cfg_clk
+	@echo "checks: writing the cut database"
+	@if ! SCAN_CASE_DB=$(CHECKS_GP_DB) RESULTS_DIR=$(CHECKS_WORK)/scan_port_cfg_clk \
+	    timeout 600 $(OPENROAD_CHECK) $(CHECKS_CASES)/scan_port_cfg_clk.tcl > $(CHECKS_WORK)/scan_port_cfg_clk.log 2>&1; then \
+	  echo "checks: no cut database, see $(CHECKS_WORK)/scan_port_cfg_clk.log"; exit 1; fi
+	@if TARGETS_DB=$(CHECKS_WORK)/scan_port_cfg_clk/scan_port_cfg_clk.odb TARGETS_PLATFORM=$(CHECKS_PLATFORM) \
+	    timeout 600 $(OPENROAD_CHECK) checks/targets.tcl > $(CHECKS_WORK)/targets_scan_ports_bad.log 2>&1; then \
+	  echo "checks: targets passed the cut chain, see $(CHECKS_WORK)/targets_scan_ports_bad.log"; exit 1; fi
+	@grep -E '^targets:   scan_out\[[0-7]\] leaves from .* on cfg_clk$$' $(CHECKS_WORK)/targets_scan_ports_bad.log
+	@grep '^targets: FAIL every scan port' $(CHECKS_WORK)/targets_scan_ports_bad.log
+	@grep '^CHECK targets FAIL' $(CHECKS_WORK)/targets_scan_ports_bad.log
+	@echo "checks: targets failed on the scan port at a cfg_clk register, as it must"

@@ -228,6 +228,139 @@ if {[llength $faults]} {
     "lengths [join $lengths { }], mean [format %.1f $mean], widest [format %.1f [expr {100.0 * $spread}]]% off"
 }
 
+# Clock domain of a clock net
+# The net is traced back through buffers, inverters and clock gates. It is cfg_clk once it meets
+# the clock gate of u_clkdiv, and clk once it reaches the clk port.
+set clock_roots [dict create]
+proc clock_domain {net} {
+  global clock_roots
+  set path {}
+  set domain ""
+  while {$domain eq ""} {
+    if {$net eq "NULL"} {
+      set domain "an open clock pin"
+      break
+    }
+    if {[dict exists $clock_roots [$net getId]]} {
+      set domain [dict get $clock_roots [$net getId]]
+      break
+    }
+    lappend path [$net getId]
+    if {[llength $path] > 200} {
+      set domain "a clock path of over 200 stages at [$net getName]"
+      break
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set domain "port [$bterm getName]"
+      }
+    }
+    if {$domain ne ""} {
+      break
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      set domain "net [$net getName] with [llength $drivers] drivers"
+      break
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      if {[string match u_clkdiv* [$inst getName]]} {
+        set domain cfg_clk
+        break
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV|CKBUF)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set domain "[$inst getName] ($master_name)"
+    }
+  }
+  if {$domain eq "port clk"} {
+    set domain clk
+  }
+  foreach id $path {
+    dict set clock_roots $id $domain
+  }
+  return $domain
+}
+
+# Scan ports against the clock domains
+# A cfg_clk register next to a scan port sees its clock 70 to 94 ps after the mean clk arrival,
+# more than the clock check allows at port registers in func.
+set name "every scan port on a clk register, each cfg_clk segment between lockup latches"
+set divider_gates 0
+foreach inst [$block getInsts] {
+  if {[string match u_clkdiv* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    incr divider_gates
+  }
+}
+set chains [dict get $trace chains]
+if {[llength [dict get $trace faults]]} {
+  result $name FAIL "chains not traced, [lindex [dict get $trace faults] 0]"
+} elseif {![llength $chains]} {
+  result $name FAIL "no chain traced"
+} elseif {$divider_gates != 1} {
+  result $name FAIL "$divider_gates clock gates in u_clkdiv, expected one"
+} else {
+  set port_faults {}
+  set segments 0
+  set cfg_count 0
+  foreach chain $chains {
+    set index [dict get $chain index]
+    set flops [dict get $chain flops]
+    set domains [lmap flop $flops { clock_domain [[[$block findInst $flop] findITerm CLK] getNet] }]
+    foreach flop $flops domain $domains {
+      if {$domain ni {clk cfg_clk}} {
+        lappend port_faults "chain $index: $flop is clocked from $domain"
+      }
+    }
+    if {[lindex $domains 0] ne "clk"} {
+      lappend port_faults "scan_in\[$index\] meets [lindex $flops 0] on [lindex $domains 0]"
+    }
+    if {[lindex $domains end] ne "clk"} {
+      lappend port_faults "scan_out\[$index\] leaves from [lindex $flops end] on [lindex $domains end]"
+    }
+    incr cfg_count [llength [lsearch -all $domains cfg_clk]]
+    if {[lindex $domains 0] eq "cfg_clk"} {
+      incr segments
+    }
+
+    # Look for a lockup latch at each change of domain
+    for {set position 1} {$position < [llength $flops]} {incr position} {
+      set before [lindex $domains $position-1]
+      set after [lindex $domains $position]
+      if {$before eq $after} {
+        continue
+      }
+      if {$after eq "cfg_clk"} {
+        incr segments
+      }
+      set flop [lindex $flops $position-1]
+      set next [scan_next_elements [[scan_output [$block findInst $flop]] getNet]]
+      if {[lindex $next 0 0] ne "latch"} {
+        lappend port_faults "chain $index: no lockup latch from $flop on $before to [lindex $flops $position] on $after"
+      }
+    }
+  }
+  foreach fault [lrange $port_faults 0 7] {
+    puts "targets:   $fault"
+  }
+  set fault_count [llength $port_faults]
+  if {$fault_count} {
+    result $name FAIL "$fault_count [expr {$fault_count == 1 ? "fault" : "faults"}] in [llength $chains] chains"
+  } else {
+    result $name PASS "[llength $chains] chains, $cfg_count cfg_clk registers in\
+      $segments [expr {$segments == 1 ? "segment" : "segments"}]"
+  }
+}
+
 # Outline ratio
 set ratio [expr {double([$die dx]) / [$die dy]}]
 result "outline 2:1" [expr {abs($ratio - 2.0) <= 0.01 ? "PASS" : "FAIL"}] \

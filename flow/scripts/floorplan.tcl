@@ -54,6 +54,21 @@ lassign [macro_size [lindex $macros(command_queue) 0]] queue_width queue_height
 lassign [macro_size [lindex $macros(range_queue) 0]] range_width range_height
 lassign [macro_size [lindex $macros(tag_bank) 0]] bank_width bank_height
 
+# Put SRAM pins on the M4 tracks
+# The SRAM pins are M4 shapes on the 0.048 um track pitch counted from the macro origin. An
+# origin between tracks leaves every pin off the grid, and the detailed router then found no
+# path to the pins of a mirrored macro (DRT-0255). The origin steps along the row grid, up or
+# down, until it is on the track pitch as well.
+proc snap_pin_y {y direction core_y} {
+  for {set step 0} {$step < 8} {incr step} {
+    set candidate [expr {$y + $direction * $step * 0.27}]
+    if {round(($core_y + $candidate) * 1000) % 48 == 0} {
+      return $candidate
+    }
+  }
+  error "floorplan: no row near y = $y puts the SRAM pins on the M4 tracks"
+}
+
 # Snap core-relative offsets to the placement grid
 proc snap_x {x} { return [expr {floor($x / 0.054 + 1e-6) * 0.054}] }
 proc snap_y {y} { return [expr {floor($y / 0.27 + 1e-6) * 0.27}] }
@@ -67,7 +82,8 @@ set config_band 18.0
 set queue_channel 24.0
 set queue_west [snap_x $config_band]
 set queue_east [snap_x [expr {$queue_west + $queue_width + $queue_channel}]]
-set queue_y [snap_y [expr {$core_height - $queue_height}]]
+set queue_y [snap_pin_y [snap_y [expr {$core_height - $queue_height}]] -1 $core_y]
+set range_y [snap_pin_y 0.0 1 $core_y]
 set west_end [expr {$queue_east + $queue_width}]
 
 # Tag banks
@@ -80,7 +96,7 @@ set bank_x(3) [snap_x [expr {$core_width - $bank_width}]]
 set bank_x(2) [snap_x [expr {$bank_x(3) - $lane_channel - $bank_width}]]
 set bank_x(1) [snap_x [expr {$bank_x(2) - $bank_width}]]
 set bank_x(0) [snap_x [expr {$bank_x(1) - $lane_channel - $bank_width}]]
-set bank_y [snap_y $strip]
+set bank_y [snap_pin_y [snap_y $strip] 1 $core_y]
 
 # Drain buffer
 # The drain SRAMs stand against the north edge, and the write-link registers sit at the top of
@@ -89,7 +105,7 @@ set bank_y [snap_y $strip]
 set drain_channel 24.0
 set drain_west [snap_up_x [expr {max($core_width / 2.0 - $drain_channel / 2.0 - $bank_width, $west_end + $min_gap)}]]
 set drain_east [snap_x [expr {$drain_west + $bank_width + $drain_channel}]]
-set drain_y [snap_y [expr {$core_height - $bank_height}]]
+set drain_y [snap_pin_y [snap_y [expr {$core_height - $bank_height}]] -1 $core_y]
 
 # Check the gaps that hold rows
 # Between two macros both halos come off the gap, and between a macro and the core edge one.
@@ -98,7 +114,7 @@ set gaps [list \
   "report strip" [expr {$bank_y - $halo}] \
   "queues to bank 0" [expr {$bank_x(0) - $west_end - 2.0 * $halo}] \
   "queues to drain" [expr {$drain_west - $west_end - 2.0 * $halo}] \
-  "command queues to range queues" [expr {$queue_y - $range_height - 2.0 * $halo}] \
+  "command queues to range queues" [expr {$queue_y - $range_y - $range_height - 2.0 * $halo}] \
   "tag banks to drain" [expr {$drain_y - $bank_y - $bank_height - 2.0 * $halo}] \
   "lane channels" [expr {$lane_channel - 2.0 * $halo}] \
   "intake channel" [expr {$queue_east - $queue_west - $queue_width - 2.0 * $halo}] \
@@ -133,8 +149,8 @@ put_macro $west_queue $queue_west $queue_y MY
 put_macro $east_queue $queue_east $queue_y R0
 
 lassign $macros(range_queue) west_range east_range
-put_macro $west_range $queue_west 0.0 MY
-put_macro $east_range $queue_east 0.0 R0
+put_macro $west_range $queue_west $range_y MY
+put_macro $east_range $queue_east $range_y R0
 
 foreach bank {0 1 2 3} orientation {MY R0 MY R0} {
   put_macro [lindex $macros(tag_bank) $bank] $bank_x($bank) $bank_y $orientation
@@ -164,7 +180,7 @@ foreach left {0 2} {
 }
 soft_blockage [expr {$drain_west + $bank_width}] $drain_y $drain_east [expr {$drain_y + $mouth}]
 soft_blockage [expr {$queue_west + $queue_width}] $queue_y $queue_east [expr {$queue_y + $mouth}]
-soft_blockage [expr {$queue_west + $range_width}] [expr {$range_height - $mouth}] $queue_east $range_height
+soft_blockage [expr {$queue_west + $range_width}] [expr {$range_y + $range_height - $mouth}] $queue_east [expr {$range_y + $range_height}]
 
 # Check the macros
 source [file join [file dirname [info script]] checks.tcl]

@@ -1,9 +1,11 @@
 # Stage report at one corner
 
-# The flow calls this once a corner, with CORNERS naming one, because a generated clock's
-# latency mixes the corners in a session that holds both.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
+
+# Load one corner
+# A generated clock's latency mixes the corners in a session that holds both, so the flow
+# calls this once a corner.
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "report: give exactly one corner, not '$corner'"
@@ -17,9 +19,19 @@ switch $stage {
 }
 set_propagated_clock [all_clocks]
 
-# Parasitics of the stage
+# Load the clock arrival helpers
+# The written SDC keeps the port delays that the project's SDC set, but not the helpers that
+# measure the registers' arrivals.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+
+# Annotate the stage's parasitics
 switch $stage {
-  cts { estimate_parasitics -placement }
+  cts {
+    # Estimate the trunk on M6 and M7, as the tree builder did.
+    set_wire_rc -clock -layers {M6 M7}
+    estimate_parasitics -placement
+  }
   grt {
     if {![grt::have_routes]} {
       error "report: 5_1_grt.odb holds no global routes"
@@ -27,8 +39,11 @@ switch $stage {
     estimate_parasitics -global_routing
   }
   route {
+    # The timer reads extracted parasitics only from SPEF, so they go through a file.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(OBJECTS_DIR)/5_route_$corner.spef
+    read_spef $::env(OBJECTS_DIR)/5_route_$corner.spef
   }
   final { read_spef $::env(RESULTS_DIR)/6_final.spef }
 }
@@ -41,7 +56,7 @@ proc note {line} {
   puts $summary $line
 }
 
-# Slack
+# Report slack
 note [format "corner %s" $corner]
 set setup_wns [expr {[sta::worst_slack_scene $corner max] * 1e12}]
 set setup_tns [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e12}]
@@ -50,7 +65,7 @@ set hold_tns [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e12}]
 note [format "setup WNS %8.1f ps   TNS %10.1f ps" $setup_wns $setup_tns]
 note [format "hold  WNS %8.1f ps   TNS %10.1f ps" $hold_wns $hold_tns]
 
-# Insertion delay
+# Measure insertion delay
 # Each register's latency is the middle of its early and late arrival, as the port budgets
 # take it. Macros and clock gates are not counted.
 foreach clock {clk cfg_clk} {
@@ -67,7 +82,7 @@ foreach clock {clk cfg_clk} {
     [lindex $values 0] [expr {[dict get $means $corner] * 1e12}] [lindex $values end]]
 }
 
-# SRAM clock pins
+# Report the SRAM clock arrivals
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -80,12 +95,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   note [format "sram clock %-44s %6.1f ps" [$inst getName] [expr {[dict get $arrival clk $corner] * 1e12}]]
 }
 
-# Area
+# Report area
 sta::redirect_string_begin
 report_design_area
 note [string trim [sta::redirect_string_end]]
 
-# Global routing overflow
+# Read the global routing overflow
 if {$stage eq "grt"} {
   set log [open $::env(LOG_DIR)/5_1_grt.log]
   set total ""
@@ -101,7 +116,31 @@ if {$stage eq "grt"} {
   note "global route overflow $total"
 }
 
-# Detailed routing violations
+# Check that every row is filled
+# Every site of every row must hold a cell, so that fill leaves no gap in the wells.
+if {$stage in {route final}} {
+  set block [ord::get_db_block]
+  set row_area 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    incr row_area [expr {wide([$box dx]) * [$box dy]}]
+  }
+  set cell_area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      incr cell_area [expr {wide([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set micron2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  set empty [expr {($row_area - $cell_area) / $micron2}]
+  note [format "rows %.1f um2, %.3f um2 of them empty" [expr {$row_area / $micron2}] $empty]
+  if {$empty > 0.0} {
+    error [format "report: %.3f um2 of the rows hold no cell" $empty]
+  }
+}
+
+# Count detailed routing violations
 if {$stage in {route final}} {
   set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $file]]
@@ -110,7 +149,7 @@ if {$stage in {route final}} {
 }
 close $summary
 
-# Worst paths
+# Write the worst paths
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded \
   > $::env(REPORTS_DIR)/${name}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
@@ -124,9 +163,10 @@ if {$stage eq "grt" && [info exists ::env(ROUTE_SETUP_FLOOR)] && $setup_wns < -$
     $setup_wns $corner $::env(ROUTE_SETUP_FLOOR)]
 }
 
-# Picture of the routed block
+# Save a picture of the routed block
+# Below about 0.25 um a pixel the viewer leaves out the standard cells, so the picture is 1200 wide.
 if {$stage eq "final" && $corner eq "slow"} {
-  save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(REPORTS_DIR)/6_final.png
   puts "report: picture in $::env(REPORTS_DIR)/6_final.png"
 }

@@ -1,0 +1,33 @@
+# tme settings from clock tree to GDS
+
+# The stages up to placement read config.mk alone, so a change here restarts the clock tree
+# and the stages after it, never synthesis or placement.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# clock tree
+# BUFx12f in SLVT builds the whole tree, because LVT buffers left the core registers up to
+# 60 ps over their 350 ps. The clock gates are swapped for ICGx4 in SLVT, and the gates form
+# clusters of their own as small as the registers' clusters.
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL \
+  -sink_clustering_enable -macro_clustering_size 10 -macro_clustering_max_diameter 40 \
+  -repair_clock_nets -apply_ndr none
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_prep.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The SDC is in ps, so both margins are too. Hold keeps 15 ps for the flat timing of the
+# chip and for the fast corner's own extraction.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_SCRIPTS)/antennas.tcl
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# finishing
+# Static drop is judged by sign-off on its own sources, so the flow's analysis is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -41,3 +41,53 @@ those figures are estimates.
      - not run
      - 6,631 synthesized
      - 49,758
+   * - cts_structure.rst (best variant, before repair)
+     - 4b8b093 with the flow of 41947e5 in progress
+     - clock tree
+     - -38
+     - not recorded
+     - -49
+     - not run
+     - not run
+     - not recorded
+     - 49,758
+   * - grt_pad_layer.rst
+     - 4b8b093 with the flow of 41947e5 in progress
+     - global route (stopped in pin access)
+     - +0.25
+     - 0
+     - +2.2
+     - not reached
+     - not run
+     - +4.3% (hold buffers)
+     - not recorded
+   * - grt_clock_layers.rst
+     - e098987 with the flow of 41947e5 in progress
+     - global route (stopped, not converging)
+     - -0.6 (clock tree)
+     - -0.7
+     - +22.5 (SS), -28.0 (FF)
+     - 1,097 tiles
+     - not run
+     - not recorded
+     - not recorded
+   * - drt_west_macros.rst
+     - e098987 with the flow of 41947e5 in progress
+     - detailed route (stopped, DRT-0255)
+     - +1.9
+     - 0
+     - -5.9 (SS), -68.0 (FF)
+     - 0
+     - not reached
+     - 22,546 (with macros)
+     - not recorded
+   * - full_pass_aligned_macros.rst
+     - 41947e5
+     - detailed route (running)
+     - +0.6 (global route)
+     - 0
+     - -16.6 (SS), -65.6 (FF)
+     - 0
+     - 3,612 after iteration 1
+     - 22,546 (with macros)
+     - not recorded

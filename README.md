@@ -10,9 +10,10 @@ closed as one flat block on ASAP7 with a seven-layer stack (M1 to M7) at
 
 ![Placed tme, 286.2 x 143.1 um](doc/images/tme_placed.png)
 
-The block is **not signed off**. The RTL, testbench, protocol models and the
-flow through placement are in place; clock tree, routing, GDS and the full
-sign-off run are open.
+The block is **not signed off**. The RTL, testbench, protocol models, scan
+stitching, clock tree and global routing are in place and pass their own
+checks. Detailed routing, the GDS and the full sign-off run in both modes are
+open, and so are the misses listed below.
 
 ## Targets and results
 
@@ -27,9 +28,12 @@ sign-off run are open.
 | SLVT share | at most 35% of cells | 5.8% after placement | runs/trial_synthesis.rst | 4b8b093 |
 | Strap share of tracks | at most a fifth on M4 to M7 | M4 0%, M5 6.1%, M6 14.0%, M7 11.9% | `make check-floorplan` | 4b8b093 |
 | Setup and hold at SS and FF, routed | no negative slack | not run | | |
-| Insertion delay | 350 ps core, 420 ps `cfg_clk` | not run (no clock tree) | | |
+| Insertion delay at SS, clock tree stage | 350 ps core, 420 ps `cfg_clk` | core 255 to 341 ps, `cfg_clk` 379 to 387 ps | runs/full_pass_aligned_macros.rst | 41947e5 |
+| Insertion delay at SS, global route | 350 ps core, 420 ps `cfg_clk` | core up to 393 ps, `cfg_clk` up to 421 ps (both missed) | runs/full_pass_aligned_macros.rst | 41947e5 |
+| Setup and hold at global route | no negative slack | SS setup +0.6 ps, SS hold -16.6 ps, FF hold -65.6 ps (missed) | runs/full_pass_aligned_macros.rst | 41947e5 |
+| Global-route overflow | none before detailed routing | 0 | runs/full_pass_aligned_macros.rst | 41947e5 |
 | Static IR drop | at most 3% per rail | not run | | |
-| Scan chains | eight, each within 10% of the mean | not stitched | | |
+| Scan chains | eight, each within 10% of the mean | eight of 1,399 to 1,400 flops; every scan port on a `clk` register | `make check-targets` on the clock-tree database | 41947e5 |
 | No shape above M7 in the GDS | none | no GDS yet | | |
 
 SRAM timing rests on typical-only views derated by 10%, so every SRAM path

@@ -38,10 +38,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Layout picture for the README, scaled from the flow's placement picture
-picture: doc/images/tme_placed.png
+# Layout picture for the README, scaled from the flow's final picture
+picture: doc/images/tme_routed.png
 
-doc/images/tme_placed.png: $(BUILD)/flow/reports/asap7/tme/base/3_place.png
+doc/images/tme_routed.png: $(BUILD)/flow/reports/asap7/tme/base/6_final.png
 	magick $< -resize 800x -colors 64 -strip $@
 
 # Full sign-off from a clean checkout: every stage to GDS, the sign-off command, then the

@@ -83,7 +83,7 @@ those figures are estimates.
      - not recorded
    * - full_pass_aligned_macros.rst
      - 41947e5
-     - detailed route (running)
+     - detailed route (stopped with its session, continued in first_routed_pass.rst)
      - +0.6 (global route)
      - 0
      - -16.6 (SS), -65.6 (FF)
@@ -91,3 +91,13 @@ those figures are estimates.
      - 3,612 after iteration 1
      - 22,546 (with macros)
      - not recorded
+   * - first_routed_pass.rst
+     - 41947e5
+     - GDS
+     - +18.2 (SS)
+     - 0
+     - -13.1 (SS), -60.4 (FF)
+     - 0
+     - 0 (router)
+     - 22,587 (with macros)
+     - 49,607 before the clock tree

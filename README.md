@@ -8,12 +8,12 @@ it sweeps in 64 cycles, and orders both against sampling with fences. It is
 closed as one flat block on ASAP7 with a seven-layer stack (M1 to M7) at
 850 MHz, with ten SRAM macros.
 
-![Placed tme, 286.2 x 143.1 um](doc/images/tme_placed.png)
+![Routed tme, 286.2 x 143.1 um](doc/images/tme_routed.png)
 
 The block is **not signed off**. The RTL, testbench, protocol models, scan
-stitching, clock tree and global routing are in place and pass their own
-checks. Detailed routing, the GDS and the full sign-off run in both modes are
-open, and so are the misses listed below.
+stitching, clock tree, routing and GDS are in place. The first routed pass
+misses hold at both corners and the core insertion delay by 7.5 ps, the full
+sign-off run in both modes has not completed yet, and the RTL is not frozen.
 
 ## Targets and results
 
@@ -27,14 +27,14 @@ open, and so are the misses listed below.
 | Sweep | 64 cycles without reports | 64 (`FIGURE sweep_cycles`) | `signoff --only lock,design,bench` | 4b8b093 |
 | SLVT share | at most 35% of cells | 5.8% after placement | runs/trial_synthesis.rst | 4b8b093 |
 | Strap share of tracks | at most a fifth on M4 to M7 | M4 0%, M5 6.1%, M6 14.0%, M7 11.9% | `make check-floorplan` | 4b8b093 |
-| Setup and hold at SS and FF, routed | no negative slack | not run | | |
+| Setup and hold in func, routed (flow's extraction) | no negative slack | SS setup +18.2 ps, SS hold -13.1 ps, FF hold -60.4 ps (missed) | runs/first_routed_pass.rst | 41947e5 |
+| Insertion delay at SS, routed | 350 ps core, 420 ps `cfg_clk` | core 246 to 358 ps (missed by 7.5 ps), `cfg_clk` 369 to 382 ps | runs/first_routed_pass.rst | 41947e5 |
+| Router violations | none | 0 | runs/first_routed_pass.rst | 41947e5 |
 | Insertion delay at SS, clock tree stage | 350 ps core, 420 ps `cfg_clk` | core 255 to 341 ps, `cfg_clk` 379 to 387 ps | runs/full_pass_aligned_macros.rst | 41947e5 |
-| Insertion delay at SS, global route | 350 ps core, 420 ps `cfg_clk` | core up to 393 ps, `cfg_clk` up to 421 ps (both missed) | runs/full_pass_aligned_macros.rst | 41947e5 |
-| Setup and hold at global route | no negative slack | SS setup +0.6 ps, SS hold -16.6 ps, FF hold -65.6 ps (missed) | runs/full_pass_aligned_macros.rst | 41947e5 |
 | Global-route overflow | none before detailed routing | 0 | runs/full_pass_aligned_macros.rst | 41947e5 |
-| Static IR drop | at most 3% per rail | not run | | |
+| Static IR drop | at most 3% per rail | not measured yet | | |
 | Scan chains | eight, each within 10% of the mean | eight of 1,399 to 1,400 flops; every scan port on a `clk` register | `make check-targets` on the clock-tree database | 41947e5 |
-| No shape above M7 in the GDS | none | no GDS yet | | |
+| No shape above M7 in the GDS | none | none (`gds: no shape above M7`) | runs/first_routed_pass.rst | 41947e5 |
 
 SRAM timing rests on typical-only views derated by 10%, so every SRAM path
 figure is an estimate.
@@ -46,7 +46,8 @@ figure is an estimate.
 | `make ci` | the test command: bench, coverage and mutants under sign-off, the flow through placement, the floorplan check, early sign-off on the placed database, the four-state simulation and the project checks on their bad inputs |
 | `make bench` | the testbench alone (Verilator), eight runs |
 | `make model` | the two Murphi models (needs the Debian package `rumur`, which the target installs) |
-| `make platform synth floorplan place` | the seven-layer platform and the flow stages, each rerun when its inputs change |
+| `make platform synth floorplan place cts route finish` | the seven-layer platform and the flow stages to GDS, each rerun when the content of its inputs changes |
+| `make signoff` | every stage to GDS, then the sign-off command in both modes and the project's own checks (four-state simulation of the final netlist, scan shift through every chain, the targets that sign-off does not measure) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
 The design is flat, so there is no hierarchy to time flat.

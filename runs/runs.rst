@@ -101,3 +101,13 @@ those figures are estimates.
      - 0 (router)
      - 22,587 (with macros)
      - 49,607 before the clock tree
+   * - first_signoff.rst (sign-off command)
+     - 41947e5 (flow), 7de9883 (configuration)
+     - sign-off of the GDS
+     - +19.5 (func SS)
+     - 0
+     - -13.1 (SS), -60.4 (FF)
+     - 0
+     - 0 (beyond stock classes)
+     - 9,566 cells
+     - 68,494 (with clock tree and hold buffers)

@@ -11,9 +11,11 @@ closed as one flat block on ASAP7 with a seven-layer stack (M1 to M7) at
 ![Routed tme, 286.2 x 143.1 um](doc/images/tme_routed.png)
 
 The block is **not signed off**. The RTL, testbench, protocol models, scan
-stitching, clock tree, routing and GDS are in place. The first routed pass
-misses hold at both corners and the core insertion delay by 7.5 ps, the full
-sign-off run in both modes has not completed yet, and the RTL is not frozen.
+stitching, clock tree, routing and GDS are in place, and one whole sign-off run
+in both modes has been made on the routed block: 23 checks pass (among them
+bench, gatesim, equivalence, crossings, routing, DRC and LVS) and the misses
+(hold, clock slew and port skew, a few slews, static IR drop) stand in
+`signoff/pending` with their figures. The RTL is not frozen yet.
 
 ## Targets and results
 
@@ -25,19 +27,27 @@ sign-off run in both modes has not completed yet, and the RTL is not frozen.
 | Outline | 2:1 at 52% starting utilization | 286.20 x 143.10 um die, 51.97% at floorplan | `make check-floorplan` | 4b8b093 |
 | PTE rate | 4 a cycle | 4.000 (`FIGURE pte_per_cycle`) | `signoff --only lock,design,bench` | 4b8b093 |
 | Sweep | 64 cycles without reports | 64 (`FIGURE sweep_cycles`) | `signoff --only lock,design,bench` | 4b8b093 |
-| SLVT share | at most 35% of cells | 5.8% after placement | runs/trial_synthesis.rst | 4b8b093 |
+| SLVT share | at most 35% of cells | 7.2% in the routed block (`make check-targets`) | runs/first_signoff.rst | 7de9883 |
 | Strap share of tracks | at most a fifth on M4 to M7 | M4 0%, M5 6.1%, M6 14.0%, M7 11.9% | `make check-floorplan` | 4b8b093 |
-| Setup and hold in func, routed (flow's extraction) | no negative slack | SS setup +18.2 ps, SS hold -13.1 ps, FF hold -60.4 ps (missed) | runs/first_routed_pass.rst | 41947e5 |
-| Insertion delay at SS, routed | 350 ps core, 420 ps `cfg_clk` | core 246 to 358 ps (missed by 7.5 ps), `cfg_clk` 369 to 382 ps | runs/first_routed_pass.rst | 41947e5 |
+| Setup and hold, sign-off (func and shift, SS/TT/FF) | no negative slack | setup +19.5 ps at func SS; hold -13.1 ps (SS), -42.0 (TT), -60.4 (FF) in func, down to -60.4 in shift (missed) | runs/first_signoff.rst | 7de9883 |
+| Insertion delay at SS | 350 ps core, 420 ps `cfg_clk` | mean arrival 299 ps `clk`, 374 ps `cfg_clk` (sign-off); latest core register 357.5 ps (flow report, missed by 7.5 ps) | runs/first_signoff.rst, runs/first_routed_pass.rst | 7de9883 |
+| Clock slew and port skew | 60 ps at TT; 5% of the period at port registers | 85.2 ps on 64 pins; 65.8 ps (missed) | runs/first_signoff.rst | 7de9883 |
+| Static IR drop | at most 3% per rail | VDD 3.28%, VSS 4.15% (missed; SRAM power is an estimate) | runs/first_signoff.rst | 7de9883 |
+| DRC and LVS | no marker beyond stock classes; every pin traced | 0 and pass | runs/first_signoff.rst | 7de9883 |
 | Router violations | none | 0 | runs/first_routed_pass.rst | 41947e5 |
 | Insertion delay at SS, clock tree stage | 350 ps core, 420 ps `cfg_clk` | core 255 to 341 ps, `cfg_clk` 379 to 387 ps | runs/full_pass_aligned_macros.rst | 41947e5 |
 | Global-route overflow | none before detailed routing | 0 | runs/full_pass_aligned_macros.rst | 41947e5 |
-| Static IR drop | at most 3% per rail | not measured yet | | |
 | Scan chains | eight, each within 10% of the mean | eight of 1,399 to 1,400 flops; every scan port on a `clk` register | `make check-targets` on the clock-tree database | 41947e5 |
 | No shape above M7 in the GDS | none | none (`gds: no shape above M7`) | runs/first_routed_pass.rst | 41947e5 |
 
 SRAM timing rests on typical-only views derated by 10%, so every SRAM path
 figure is an estimate.
+
+The project's own checks on the routed block (commit 7de9883): the four-state
+simulation of the final netlist shows no unknown control output after reset,
+the scan shift passes all eight chains, and the targets check passes all but
+its two insertion-delay items, whose `cfg_clk` figure disagrees with sign-off's
+and is listed as suspect in `signoff/pending`.
 
 ## Use
 

@@ -15,7 +15,15 @@ stitching, clock tree, routing and GDS are in place, and one whole sign-off run
 in both modes has been made on the routed block: 23 checks pass (among them
 bench, gatesim, equivalence, crossings, routing, DRC and LVS) and the misses
 (hold, clock slew and port skew, a few slews, static IR drop) stand in
-`signoff/pending` with their figures. The RTL is not frozen yet.
+`signoff/pending` with their figures.
+
+RTL freeze is declared at commit 4b8b093, the last change to `rtl/`. The whole
+sign-off run called for no RTL change, coverage runs in CI (above 90% of lines
+and branches), and every open miss is physical. From here an RTL or test change
+goes in as a patch under `eco/` that make applies to a copy. The outline is
+fixed with it: a 286.20 x 143.10 um die (40,955 um2, ratio 2:1) and a
+284.04 x 140.94 um core at 52.0% starting utilization from the synthesized
+area.
 
 ## Targets and results
 

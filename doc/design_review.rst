@@ -98,9 +98,12 @@ First review
      - serious
      - The ``cfg_clk`` flops form a segment in the middle of one chain, with a
        lockup latch on each side.
-     - Not a testbench case. The scan-chain stitching and the sign-off
-       clocks check in ``func``. Not run yet, because the chains are not
-       stitched.
+     - Not a testbench case. The targets check (``make check-targets``)
+       traces every chain and finds each scan port on a ``clk`` register
+       and the 592 ``cfg_clk`` flops between two lockup latches. The sign-off
+       clocks check in ``func`` still fails on port skew at TT and FF, on
+       ``clk`` registers of the south strip, not on a ``cfg_clk`` register
+       (runs/first_signoff.rst).
    * - R9
      - The core budget left out the clock-path derate across the die, and the
        SRAM figure rests on a typical-only view while the cells are 1.40 to
@@ -170,5 +173,6 @@ Second review
        the analysis is fed there only. The grid is sized from that result.
      - The flow places supply pins at the M7 strap ends only, and
        ``make check-floorplan`` checks them (item "supply pins only at the
-       ends of M7 straps on the north and south edges"). IR drop has not been
-       run yet.
+       ends of M7 straps on the north and south edges"). Fed there only,
+       the first sign-off run reads 3.28% on VDD and 4.15% on VSS against
+       3% (runs/first_signoff.rst), so the grid still has to be sized up.

@@ -97,3 +97,8 @@ min = 4.0
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 64
+
+# outline fixed at RTL freeze: 2:1 at 52% starting utilization, 286.20 x 143.10 um
+[[goal]]
+figure = "die_area_um2"
+max = 40956

@@ -93,19 +93,30 @@ foreach corner {slow fast} corner_spef $spef_files {
   set ::env(LATENCY_PLATFORM) $platform
   set ::env(LATENCY_SDC) $sdc
   set ::env(LATENCY_SPEF) $corner_spef
-  if {[catch {exec openroad -exit -no_init -no_splash -threads 2 [file join $root checks clock_latency.tcl] 2>@1} output]} {
-    set timing_fault "timing at $corner did not run: [lindex [split $output \n] end-1]"
-    break
-  }
+  set status [catch {exec openroad -exit -no_init -no_splash -threads 2 [file join $root checks clock_latency.tcl] 2>@1} output]
   foreach line [split $output "\n"] {
-    if {[regexp {^latency: (\S+) (slow|fast) (-?[0-9.]+)$} $line -> clock at value]} {
-      dict set latency $clock $corner $value
+    if {[regexp {^latency: (\S+) (slow|fast) sinks (\d+) min (\S+) mean (\S+) max (\S+) at (\S+)$} $line -> clock at count low mean high pin]} {
+      if {[string is double -strict $low] && [string is double -strict $mean] && [string is double -strict $high]} {
+        dict set latency $clock $corner [list $high $pin]
+      }
+      puts "targets: $line"
     } elseif {[string match "latency: *" $line]} {
       puts "targets: $line"
     }
   }
+  if {$status} {
+    set lines [lsearch -all -inline [split $output "\n"] "latency: FAIL *"]
+    if {[llength $lines]} {
+      regsub {^latency: FAIL } [lindex $lines end] {} timing_fault
+    } else {
+      set timing_fault "timing at $corner did not run: [lindex [split $output "\n"] end-1]"
+    }
+    break
+  }
 }
 
+# Compare the latest sink of each clock with its limit
+set parasitics [expr {$spef eq "" ? ", placement estimate" : ""}]
 foreach clock {clk cfg_clk} limit {350 420} {
   set name "$clock insertion delay at most $limit ps at every corner"
   if {$timing_fault ne ""} {
@@ -116,10 +127,10 @@ foreach clock {clk cfg_clk} limit {350 420} {
     result $name FAIL "no latency read for $clock"
     continue
   }
-  set slow [dict get $latency $clock slow]
-  set fast [dict get $latency $clock fast]
+  lassign [dict get $latency $clock slow] slow slow_pin
+  lassign [dict get $latency $clock fast] fast fast_pin
   result $name [expr {max($slow, $fast) <= $limit ? "PASS" : "FAIL"}] \
-    "slow [format %.1f $slow] ps, fast [format %.1f $fast] ps"
+    "slow [format %.1f $slow] ps at $slow_pin, fast [format %.1f $fast] ps at $fast_pin$parasitics"
 }
 
 # SLVT share of the cells

@@ -419,6 +419,28 @@ registers, so the tree balances with the L2 TLB and page walker on the same
 root. These caps leave the trunk no room to detour. The clock gates are placed
 next to their registers, not at the root.
 
+The insertion delay of a clock is the latest arrival of its rising edge at any
+of its sinks, counted from that edge at the ``clk`` port. It is taken with
+propagated clocks at the corner's nominal delays and with the extracted
+parasitics of the routed block, and the caps hold at SS and at FF. OCV derates
+and clock uncertainty belong to the timing checks, so they are left out. The
+sinks are the clock pins of the flip-flops, of the latches (the scan lockup
+latches among them) and of the SRAMs. A clock gate is a stage of the tree, so
+its ``CLK`` pin does not count, but every register behind it does. The
+``cfg_clk`` figure also counts from the ``clk`` port, through the core tree and
+the divider's clock gate. The constraints drive the ``clk`` port from a
+``BUFx2`` cell, and the delay of that cell into the root buffers is part of the
+figure.
+
+You measure it with ``make check-targets``, which traces the tree from the
+``clk`` port, requires every register, latch and SRAM clock pin to be reached
+by exactly one of the two clocks, and reports the least, mean and latest
+arrival of each clock with the pin of the latest. The flow's stage reports and
+sign-off give each register's latency as the middle of its early and late
+arrival, as the port budgets use it. That figure lies below the insertion
+delay, because the early arrival is shorter, and is not compared with the
+caps.
+
 Sizes and margins
 =================
 

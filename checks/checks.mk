@@ -8,7 +8,8 @@ CHECKS_PLATFORM ?= $(BUILD)/platform/asap7_m7
 # Inputs of the layout checks, latest stage first
 CHECKS_DB   ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 CHECKS_GDS  ?= $(wildcard $(CHECKS_RESULTS)/6_final.gds)
-CHECKS_SPEF ?=
+# The routed database is timed with the flow's SPEF, an earlier one with a placement estimate
+CHECKS_SPEF ?= $(if $(filter %/6_final.odb,$(CHECKS_DB)),$(wildcard $(CHECKS_RESULTS)/6_final.spef))
 
 # Netlist for the four-state run, empty for RTL
 FOUR_STATE_NETLIST ?=
@@ -17,7 +18,7 @@ OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 2
 
 .PHONY: check-four-state check-scan-shift check-targets checks-bad-inputs
 .PHONY: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad
-.PHONY: check-scan-stitch-bad check-targets-scan-ports-bad
+.PHONY: check-scan-stitch-bad check-targets-scan-ports-bad check-targets-latency-bad check-targets-latency-sinks-bad check-scan-order-bad
 
 # Unstitched global placement for the scan cases
 # The flow stitches its chains inside global placement, so its own 3_3_place_gp.odb is
@@ -55,7 +56,8 @@ check-targets:
 
 # Each bad input must make its check fail, for the reason named
 checks-bad-inputs: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad \
-  check-scan-stitch-bad check-targets-scan-ports-bad
+  check-scan-stitch-bad check-targets-scan-ports-bad check-targets-latency-bad check-targets-latency-sinks-bad \
+  check-scan-order-bad
 	@echo "checks: every bad input failed as it must"
 
 # The divider phase without its reset leaves cfg_phase unknown after reset.
@@ -122,3 +124,43 @@ check-targets-scan-ports-bad: $(CHECKS_GP_DB)
 	@grep '^targets: FAIL every scan port' $(CHECKS_WORK)/targets_scan_ports_bad.log
 	@grep '^CHECK targets FAIL' $(CHECKS_WORK)/targets_scan_ports_bad.log
 	@echo "checks: targets failed on the scan port at a cfg_clk register, as it must"
+
+# A chain of fourteen buffers puts both clocks above their insertion-delay limits
+check-targets-latency-bad:
+	@mkdir -p $(CHECKS_WORK)
+	@if TARGETS_DB=$(CHECKS_CASES)/latency_long.def TARGETS_SDC=$(CHECKS_CASES)/latency_long.sdc \
+	    TARGETS_PLATFORM=$(CHECKS_PLATFORM) timeout 600 $(OPENROAD_CHECK) checks/targets.tcl \
+	    > $(CHECKS_WORK)/targets_latency_bad.log 2>&1; then \
+	  echo "checks: targets passed the long clock tree, see $(CHECKS_WORK)/targets_latency_bad.log"; exit 1; fi
+	@grep -E '^targets: latency: (clk|cfg_clk) (slow|fast) sinks [0-9]+ min' $(CHECKS_WORK)/targets_latency_bad.log
+	@for clock in clk cfg_clk; do \
+	  grep -E "^targets: FAIL $$clock insertion delay at most [0-9]+ ps at every corner: slow [0-9.]+ ps at flop_" \
+	    $(CHECKS_WORK)/targets_latency_bad.log || { echo "checks: no failure of the $$clock insertion delay"; exit 1; }; \
+	done
+	@grep '^CHECK targets FAIL' $(CHECKS_WORK)/targets_latency_bad.log
+	@echo "checks: targets failed on the long clock tree, as it must"
+
+# The same tree with the cfg_clk register clocked from a data port leaves cfg_clk without a sink
+check-targets-latency-sinks-bad:
+	@mkdir -p $(CHECKS_WORK)
+	@if TARGETS_DB=$(CHECKS_CASES)/latency_unreached.def TARGETS_SDC=$(CHECKS_CASES)/latency_long.sdc \
+	    TARGETS_PLATFORM=$(CHECKS_PLATFORM) timeout 600 $(OPENROAD_CHECK) checks/targets.tcl \
+	    > $(CHECKS_WORK)/targets_latency_sinks_bad.log 2>&1; then \
+	  echo "checks: targets passed the unreached register, see $(CHECKS_WORK)/targets_latency_sinks_bad.log"; exit 1; fi
+	@grep '^targets: latency: flop_2/CLK is not reached from the clk port' $(CHECKS_WORK)/targets_latency_sinks_bad.log
+	@grep '^targets: latency: no sink of cfg_clk found' $(CHECKS_WORK)/targets_latency_sinks_bad.log
+	@grep -E '^targets: FAIL cfg_clk insertion delay .*: [0-9]+ faults in the clock tree at slow$$' $(CHECKS_WORK)/targets_latency_sinks_bad.log
+	@grep '^CHECK targets FAIL' $(CHECKS_WORK)/targets_latency_sinks_bad.log
+	@echo "checks: targets failed on the unreached register, as it must"
+
+# Open one SI pin of chain 5, so the ordering must stop at the open hop
+check-scan-order-bad: $(CHECKS_RESULTS)/4_cts.odb
+	@mkdir -p $(CHECKS_WORK)/order_broken
+	@echo "checks: opening a scan input of $<"
+	@if ! SCAN_CASE_DB=$< RESULTS_DIR=$(CHECKS_WORK)/order_broken \
+	    timeout 600 $(OPENROAD_CHECK) tests/cases/scan/order_broken.tcl > $(CHECKS_WORK)/order_broken.log 2>&1; then \
+	  grep -E '^(Error|order_broken: FAIL)' $(CHECKS_WORK)/order_broken.log; \
+	  echo "checks: order_broken did not pass, see $(CHECKS_WORK)/order_broken.log"; exit 1; fi
+	@grep '^order_broken: stopped' $(CHECKS_WORK)/order_broken.log
+	@grep '^order_broken: PASS' $(CHECKS_WORK)/order_broken.log
+	@echo "checks: the ordering stopped on the open chain, as it must"

@@ -42,8 +42,9 @@ SYNTH_INPUTS     = $(FLOW_CONFIG)
 FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/scripts/,outline.tcl floorplan.tcl pins.tcl scan.tcl pdn.tcl supply_check.tcl checks.tcl)
 PLACE_INPUTS     = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/scripts/,checks.tcl connect.tcl place_report.tcl) \
                    $(SCAN_STITCH) $(SCAN_CHAINS)
-CTS_INPUTS       = $(FLOW_CONFIG) $(FLOW_LAYOUT) $(addprefix $(ROOT)/flow/scripts/,clock_prep.tcl clock_finish.tcl checks.tcl)
-ROUTE_INPUTS     = $(FLOW_CONFIG) $(FLOW_LAYOUT) $(addprefix $(ROOT)/flow/scripts/,route_layers.tcl antennas.tcl)
+CTS_INPUTS       = $(FLOW_CONFIG) $(FLOW_LAYOUT) $(addprefix $(ROOT)/flow/scripts/,clock_prep.tcl clock_finish.tcl \
+                   clock_nets.tcl clock_balance.tcl scan_order.tcl checks.tcl)
+ROUTE_INPUTS     = $(FLOW_CONFIG) $(FLOW_LAYOUT) $(addprefix $(ROOT)/flow/scripts/,route_layers.tcl clock_nets.tcl antennas.tcl)
 FINISH_INPUTS    = $(FLOW_CONFIG) $(FLOW_LAYOUT) $(ROOT)/flow/scripts/gds_layers.py
 FLOW_SETTINGS    = $(FLOW_PLATFORM) $(FLOW_CORES) $(FLOW_DONT_USE) $(VERILOG_FILES) $(SDC_FILE) $(VERILOG_TOP_PARAMS)
 

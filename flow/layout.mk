@@ -7,14 +7,22 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # clock tree
 # BUFx12f in SLVT builds the whole tree, because LVT buffers left the core registers up to
 # 60 ps over their 350 ps. The clock gates are swapped for ICGx4 in SLVT, and the gates form
-# clusters of their own as small as the registers' clusters.
-export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
-export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL \
-  -sink_clustering_enable -macro_clustering_size 10 -macro_clustering_max_diameter 40 \
+# clusters of their own as small as the registers' clusters. Register clusters span at most
+# 30 um, because the builder's slot registers lie far apart and wider clusters broke the 60 ps
+# clock slew limit there.
+export CLOCK_GATE_CELL   = ICGx4_ASAP7_75t_SL
+export CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_SL
+export CTS_ARGS = -buf_list $(CLOCK_BUFFER_CELL) -root_buf $(CLOCK_BUFFER_CELL) \
+  -sink_clustering_enable -sink_clustering_max_diameter 30 \
+  -macro_clustering_size 10 -macro_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_prep.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold repair may use the kit's RVT delay cells, which the platform's *xp* pattern bars. With
+# them the repair after the tree inserted 5,800 hold buffers in place of 9,983.
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # The SDC is in ps, so both margins are too. Hold keeps 15 ps for the flat timing of the
 # chip and for the fast corner's own extraction.

@@ -11,3 +11,15 @@ if {$violations} {
   set violations [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log]
   puts "antennas: $violations nets after repair"
 }
+
+# Mark the clock gates' subtrees as clock nets again
+set block [ord::get_db_block]
+set restored 0
+foreach name $::clock_nets_as_signal {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setSigType CLOCK
+    incr restored
+  }
+}
+puts "antennas: $restored of [llength $::clock_nets_as_signal] clock nets marked as clock nets again"

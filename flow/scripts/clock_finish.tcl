@@ -2,39 +2,7 @@
 
 set block [ord::get_db_block]
 
-# Registers and macros that end a branch of the tree
-proc clock_sink {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}]
-}
-
-# Leaf nets of the tree below a net, through its buffers only
-proc leaf_nets {root} {
-  set leaves {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      if {[clock_sink $iterm]} {
-        set leaf 1
-      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-    if {$leaf} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
+source [file join [file dirname [info script]] clock_nets.tcl]
 
 # Take the divider's gate off its delay chain
 # The tree builder balances the gate as one more sink of the core tree and puts a chain of
@@ -96,18 +64,20 @@ foreach {name net_name} $::sram_clocks {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Time with the built tree
+# Balance the tree
 # The port budgets count from the mean arrival at the registers, which the SDC finds only
-# once the tree is built.
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-source $::env(FLOW_SDC_FILE)
+# once the tree is built, so the balancing script also reads the SDC again.
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 report_clock_latency -clocks {clk cfg_clk}
 report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup and hold at both corners
+unset_dont_use [get_lib_cells [lmap cell $::env(HOLD_CELLS) {string cat */ $cell}]]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -4,8 +4,7 @@ set block [ord::get_db_block]
 
 # Estimate the trunk on its own layers
 # The platform takes 51 ohm/um for every clock wire, so the nets above the leaves are estimated
-# on M6 and M7, the trunk's planned layers. Routing also puts them on M4 and M5, which makes the
-# routed insertion delay longer than this estimate.
+# on M6 and M7, where route_layers.tcl holds the trunk.
 set_wire_rc -clock -layers {M6 M7}
 
 # Size up the clock gates

@@ -65,9 +65,10 @@ set hold_tns [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e12}]
 note [format "setup WNS %8.1f ps   TNS %10.1f ps" $setup_wns $setup_tns]
 note [format "hold  WNS %8.1f ps   TNS %10.1f ps" $hold_wns $hold_tns]
 
-# Measure insertion delay
+# Measure the register latencies
 # Each register's latency is the middle of its early and late arrival, as the port budgets
-# take it. Macros and clock gates are not counted.
+# take it. Macros and clock gates are not counted. The insertion delay that the caps hold is
+# the latest nominal arrival, which make check-targets measures.
 foreach clock {clk cfg_clk} {
   lassign [::clock_arrival::measure $clock] clock_name pins means
   set values {}
@@ -78,7 +79,7 @@ foreach clock {clk cfg_clk} {
     error "report: $clock reaches no register"
   }
   set values [lsort -real $values]
-  note [format "insertion %-7s %5d registers  min %6.1f  mean %6.1f  max %6.1f ps" $clock [llength $values] \
+  note [format "latency %-7s %5d registers  min %6.1f  mean %6.1f  max %6.1f ps" $clock [llength $values] \
     [lindex $values 0] [expr {[dict get $means $corner] * 1e12}] [lindex $values end]]
 }
 

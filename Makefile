@@ -10,6 +10,7 @@ all: place
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include flow/views.mk
 include checks/checks.mk
 
 # Continuous integration

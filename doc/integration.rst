@@ -8,6 +8,65 @@ delivered with the views listed below. The ports are described in the
 Narbonne-TME interface specification and the plan of the block in the
 Narbonne-TME block specification.
 
+Outline and pins
+================
+
+The block is 286.20 by 143.10 um. Every signal pin lies on the edge of its
+interface, and every layer from M1 to M7 is blocked over the whole block in the
+abstract, so you route to the pins only from outside the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 10 38
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Span along the edge (um)
+   * - ``clk``
+     - north
+     - M7
+     - 1
+     - x = 143.12, the middle of the edge
+   * - ``cmd_*``
+     - west
+     - M4
+     - 131
+     - y = 88.72 to 107.44
+   * - ``rst_n``
+     - west
+     - M4
+     - 1
+     - y = 71.53
+   * - ``cfg_*``
+     - west
+     - M4
+     - 115
+     - y = 27.56 to 71.92
+   * - ``wr_*``
+     - north
+     - M5
+     - 325
+     - x = 119.72 to 166.38
+   * - ``tex_*``
+     - south
+     - M5
+     - 944
+     - x = 101.44 to 279.71
+   * - ``scan_*``
+     - east
+     - M4
+     - 17
+     - y = 69.90 to 72.97
+
+The supply pins are the end segments of the M7 straps at the north and south
+edges, 1.08 um deep. In the routed block of these views there are 26 ``VDD``
+straps and 27 ``VSS`` straps, 0.544 um wide, each with a pin at both ends (52
+and 54 pins). The first ``VSS`` strap is at x = 3.508 um and the straps repeat
+every 10.8 um, ``VDD`` 5.4 um after ``VSS``. The abstract gives the positions
+of the block you receive.
+
 Clocks
 ======
 
@@ -40,12 +99,54 @@ written reason, and the partition needs its own proof or assertion of it.
 In shift mode ``cfg_clk`` follows ``clk``, so one 10 ns scan clock shifts all
 eight chains.
 
+The measured insertion delays are below. They come from the flat timing that
+``make views`` runs on the routed block of the "First whole sign-off run" (flow
+of commit 41947e5), with the block's own extracted parasitics, and the views
+were built from the working tree on top of commit 3462e35 (run record "Timing
+models against the flat block"). Each figure is the middle of a register's
+early and late arrival, counted from the clock edge at the driver of the
+``clk`` pin. The SRAMs are not counted, and because their clock pins hang on
+the register tree and their views are typical only, any figure at an SRAM is
+an estimate.
+
+.. list-table:: Insertion delay in ``func`` (ps), make views on the base routed block
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean
+     - ``clk`` earliest to latest
+     - ``cfg_clk`` mean
+     - ``cfg_clk`` earliest to latest
+     - ``clk`` pin, early to late
+   * - SS
+     - 298.7
+     - 245.9 to 357.5
+     - 373.9
+     - 368.8 to 381.9
+     - 61.8 to 71.6
+   * - TT
+     - 224.9
+     - 181.4 to 286.2
+     - 282.0
+     - 277.6 to 291.0
+     - 39.3 to 45.3
+   * - FF
+     - 187.1
+     - 147.8 to 253.0
+     - 234.4
+     - 230.2 to 244.9
+     - 27.1 to 31.2
+
+The last column is the delay of the ``BUFx2_ASAP7_75t_R`` that the block was
+timed with on ``clk``, which is part of every other figure. The latest core
+register at SS lies 7.5 ps beyond the 350 ps target, which is still open.
+
 Port budgets
 ============
 
 Budgets count from the mean clock arrival at the port registers, which lie
 within 5% of the period of that mean. Each input is driven by
-``BUFx2_ASAP7_75t_R``, each output drives 5 fF, and both clocks carry 35 ps
+``BUFx2_ASAP7_75t_R``, each port carries 5 fF, and both clocks carry 35 ps
 setup and 10 ps hold uncertainty. The minimum delay of all ports is 0.
 
 .. list-table::
@@ -91,20 +192,60 @@ setup and 10 ps hold uncertainty. The minimum delay of all ports is 0.
 Note that ``cfg_phase`` matches the ``cfg_*`` pattern as well. It is a
 core-clock output, and the core-clock budget is the one that applies.
 
+The integration SDC of each mode and corner states the same budgets as plain
+delays at the pins, measured from the clock edge at the ``clk`` pin's driver. A
+maximum delay holds the late arrival of the block's reference register (the
+register nearest the mean) and a minimum delay its early arrival, so the
+figures change with the corner. The AXI4-Lite ports appear there against
+``clk`` as multicycle paths of two, the form described under Clocks.
+
 Resets
 ======
 
 Both resets are synchronous and active low. ``rst_n`` belongs to ``clk`` and
-``cfg_rst_n`` to ``cfg_clk``. At power-up you assert both, release ``rst_n``
-first, and keep ``cfg_rst_n`` low for at least two ``cfg_clk`` edges after
-that. Because ``cfg_clk`` stops while ``rst_n`` is low, ``cfg_rst_n`` has no
-effect until ``rst_n`` is released. Reset the partition AXI4-Lite master
-together with ``cfg_rst_n``.
+``cfg_rst_n`` to ``cfg_clk``. No port takes a transfer while the logic behind
+it is in reset, and a transfer offered in the first cycle after a reset ends is
+taken at the first edge at which its ready is high.
+
+At power-up you assert both, release ``rst_n`` first, and keep ``cfg_rst_n``
+low for at least two ``cfg_clk`` edges after that. Because ``cfg_clk`` stops
+while ``rst_n`` is low, ``cfg_rst_n`` has no effect until ``rst_n`` is
+released. Reset the partition AXI4-Lite master together with ``cfg_rst_n``.
+After releasing ``cfg_rst_n`` you write ``RETIRE_CLEAR`` with 0xFFFF, write
+``PT_BASE`` and set ``CONTROL.ENABLE``.
 
 A core reset alone leaves the configuration registers as they are and pauses
 an AXI4-Lite transaction until release. It then flushes the texture caches
 with a walk of full-mask invalidates before it takes reports again. A
 configuration reset alone stops the engine at the next command boundary.
+
+Scan
+====
+
+The block has full scan in eight chains of 1,399 to 1,400 flops, stitched by
+placement. Every scan port meets a core-domain register. The ``cfg_clk`` flops
+form a segment in the middle of chain 2 with a lockup latch on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Port
+     - Direction
+     - Use
+   * - ``scan_en``
+     - in
+     - 1 to shift. Hold it at 0 in normal operation.
+   * - ``scan_in[7:0]``
+     - in
+     - Chain inputs, one for each chain
+   * - ``scan_out[7:0]``
+     - out
+     - Chain outputs
+
+All 17 pins are on the east edge. You shift at 100 MHz on ``clk`` with
+``scan_en`` high, which also opens every clock gate, so ``cfg_clk`` equals
+``clk``. The shift budgets are those of the ``shift`` row above.
 
 Texture units
 =============
@@ -167,41 +308,114 @@ from these pins, with each SRAM taken at 2 mW. Drops of the levels add, so the
 drop of the partition and chip grid up to these pins must be budgeted on top
 of the block figure.
 
+.. IR figure and SRAM power: to be filled in from the sign-off run that closes
+   static drop.
+
+**Block IR drop (to be filled in):** VDD ___ %, VSS ___ %, from sign-off run
+___ (commit ___).
+
+**SRAM power (to be filled in):** ___
+
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed block:
+``make views`` builds these views from the routed block into
+``build/views``. ``VIEWS_VARIANT`` names the flow variant to read, ``eco`` by
+default and ``base`` for the block of the main flow. The abstract and the
+timing models are also kept under ``views/`` in the repository, copied there by
+``make views-commit``, and sign-off compares those copies with the ones just
+built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 28 50
 
    * - View
+     - File
      - Contents
    * - GDS
+     - ``gds/tme.gds``
      - The routed block. No shape lies above M7.
    * - LEF abstract
-     - Outline, signal pins, the M7 strap ends as supply pins, and
-       obstructions.
+     - ``lef/tme.lef``, ``views/tme.lef``
+     - Outline, the 1,534 signal pins, the M7 strap ends as supply pins, and
+       obstructions over the whole block on M1 to M7.
    * - Liberty
-     - Timing models for ``func`` and ``shift`` at each sign-off corner. Each
-       view is written in a session that has loaded one corner, because with
-       several corners loaded each view gets the slow clock-to-output. The
-       views are written from an SDC without a driving cell on the clock port,
-       so that its delay is not counted into each arc.
+     - ``lib/tme_MODE_CORNER.lib``, ``views/``
+     - Timing models for ``func`` and ``shift`` at SS, TT and FF (library
+       ``tme_func_ss`` and so on).
    * - Netlist
+     - ``verilog/tme.v``
      - The final Verilog netlist with the scan chains stitched.
    * - SPEF
-     - Parasitics of the routed block for each corner.
+     - ``spef/tme_CORNER.spef``
+     - Parasitics of the routed block, extracted by OpenRCX with the
+       platform's rules. The kit has one rule set, so the three corners carry
+       the same parasitics, as in sign-off.
    * - SDC
-     - Constraints for ``func`` and ``shift``.
+     - ``sdc/tme_MODE_CORNER.sdc``
+     - The clock at the ``clk`` pin, its driver's delay and slew, the port
+       budgets as delays at the pins, drivers and loads.
    * - Technology-derivation script
-     - Builds the seven-layer technology from the installed ASAP7 platform by
-       removing M8, M9, their cut layers and every via and via rule that uses
-       them. The stock DRC and LVS decks still apply.
+     - ``flow/platform/derive_platform.tcl``
+     - Builds the seven-layer technology from the installed ASAP7 platform.
+
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` in a session that has loaded
+one corner, because with several corners loaded each view gets the slow
+clock-to-output. The session reads the routed netlist, that corner's SPEF and
+the mode's SDC without port drivers or loads, so that the clock driver is not
+counted into each arc and the output load is not counted twice. Each input
+gets the slew that its driver gave in the flat timing instead.
+
+The models hold the block's on-chip variation. ``write_timing_model`` sets the
+SDC's derates aside, so the delays of the block (5% early and late, 10% on the
+SRAMs) are written out, scaled and read back before the model is made. You
+must therefore set no derate on the ``tme`` instance at the partition level.
+
+The configuration registers are clocked by ``clk`` through their gate in the
+models, since a model arc can only refer to a clock pin. Their arcs are those
+of ``cfg_clk``, and you time the AXI4-Lite ports as multicycle paths of two on
+``clk``, as the integration SDC does.
+
+A model keeps one clock-to-output delay, the late one, so the hold slack of an
+output read from a model is optimistic, by 31 to 104 ps in these models.
+Time output hold at the partition on the flat netlist with the SPEF, or leave
+that margin. The SRAM arcs inside a model rest on typical-only views, so any
+path through an SRAM is an estimate.
+
+Against the flat block, the setup slack and the input hold slack of every
+interface agree within 3.5 ps in each mode and corner, with one exception by
+design. The flat timing gives the ``cfg_*`` budgets a common-path credit from
+the reference register up to the divider's gate (39 ps at SS, 28 ps at TT and
+23 ps at FF), which a top that launches from its own registers cannot take, and
+the models do not give it. The comparison is recorded in the run record "Timing
+models against the flat block".
+
+Technology-derivation script
+----------------------------
+
+The script removes M8, M9, their cut layers V7 and V8, and every via and via
+rule that uses them. It also removes V9 and the ``Pad`` layer above it, which
+goes beyond M8, M9 and their vias. With M9 gone no via reaches ``Pad``, and
+kept, ``Pad`` would be a routing layer directly above M7 with no cut layer
+between them, where the router's pin access stopped on the M7 ``clk`` pin (run
+record "Global routing stops in pin access on the M7 clock pin"). Nothing else
+in the technology changes, so the stock DRC and LVS decks of the kit still
+apply to the GDS.
 
 Status
 ======
 
 The block is not signed off yet. Results, and the targets that are still
-open, are listed in the README.
+open, are listed in the README. These points concern integration:
+
+* The views were built from the block of the main flow (``base``). The ECO
+  block replaces it once it is routed, and its views are built the same way.
+* Hold at the ports is open. Sign-off has hold misses of up to 60 ps at FF,
+  and the port registers miss their skew limit.
+* The latest core register at SS is 7.5 ps beyond the 350 ps insertion target.
+* The static drop of the block misses its 3% limit, and its SRAM power is an
+  estimate.

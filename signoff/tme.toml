@@ -93,3 +93,12 @@ reason = "no writable register holds bits 31:28"
 what = "unread_input"
 names = ["cmd_data[15]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]", "cmd_data[126]", "cmd_data[127]"]
 reason = "reserved bits of the command word, which every command ignores"
+
+# hand-off views: the committed abstract and timing models against those that make views built
+[[rebuilt]]
+committed = "views/tme.lef"
+built = "build/views/lef/tme.lef"
+
+[[rebuilt]]
+committed = "views/tme_*.lib"
+built = "build/views/lib/tme_*.lib"

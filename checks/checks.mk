@@ -16,7 +16,7 @@ FOUR_STATE_NETLIST ?=
 
 OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 2
 
-.PHONY: check-four-state check-scan-shift check-targets checks-bad-inputs
+.PHONY: check-four-state check-scan-shift check-targets checks-bad-inputs layout-bad-inputs
 .PHONY: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad
 .PHONY: check-scan-stitch-bad check-targets-scan-ports-bad check-targets-latency-bad check-targets-latency-sinks-bad check-scan-order-bad
 
@@ -55,10 +55,14 @@ check-targets:
 	  [ $$status -eq 0 ] && grep -q '^CHECK targets PASS' $(CHECKS_WORK)/targets.log
 
 # Each bad input must make its check fail, for the reason named
+# The scan order case needs the clock tree, so it runs with the layout checks of make signoff
+# and not in continuous integration, which stops at placement.
 checks-bad-inputs: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad \
-  check-scan-stitch-bad check-targets-scan-ports-bad check-targets-latency-bad check-targets-latency-sinks-bad \
-  check-scan-order-bad
+  check-scan-stitch-bad check-targets-scan-ports-bad check-targets-latency-bad check-targets-latency-sinks-bad
 	@echo "checks: every bad input failed as it must"
+
+layout-bad-inputs: check-scan-order-bad
+	@echo "checks: every bad layout input failed as it must"
 
 # The divider phase without its reset leaves cfg_phase unknown after reset.
 check-four-state-bad:

@@ -240,6 +240,73 @@ if {[llength $strip_leaves]} {
     [llength $strip_leaves] [$tap getName] $added $strip_before $strip_mean $rest]
 }
 
+# Split the wide leaves
+# A leaf buffer that drives a leaf wider than 40 um in half perimeter, or more than 30 pins,
+# left up to 93 ps of clock slew at TT on the builder's slot registers and the SRAM leaves,
+# against 60 ps. Such a leaf gets a second driver on the same parent net, which takes the
+# sinks of one half, so its arrival barely moves. An SRAM on a leaf gets a driver of its own
+# beside its clock pin in the same way.
+set leaf_nets {}
+dict for {iterm pin} $::clock_pins {
+  dict set leaf_nets [$iterm getNet] 1
+}
+set split 0
+foreach net [dict keys $leaf_nets] {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || [[$output getInst] getMaster] ne $buffer_master} {
+    continue
+  }
+  set driver [$output getInst]
+  set parent [[$driver findITerm A] getNet]
+  set loads {}
+  set srams {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend srams [list $iterm $x $y]
+    } else {
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  foreach sram $srams {
+    add_clock_buffer clkbuf_sram_$split [list [lindex $sram 0]] $parent {*}[lrange $sram 1 2]
+    incr split
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[ord::dbu_to_microns [expr {$width + $height}]] <= 40.0 && [llength $loads] <= 30} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+  set centres {}
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $group {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  }
+  add_clock_buffer clkbuf_split_$split [lmap load [lindex $groups 1] {lindex $load 0}] $parent {*}[lindex $centres 1]
+  lassign [lindex $centres 0] x y
+  $driver setLocation [expr {round($x)}] [expr {round($y)}]
+  incr split
+}
+refresh_timing
+puts "clock: $split wide leaves and SRAMs given a second driver"
+
 # Delay the early leaves
 # Leaves behind shallow clock gates land up to 50 ps before the mean, which costs hold buffers
 # on every path from them into the rest of the core. Each leaf that is more than 25 ps early gets

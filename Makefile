@@ -10,6 +10,7 @@ all: place
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/views.mk
 include checks/checks.mk
 
@@ -45,20 +46,28 @@ picture: doc/images/tme_routed.png
 doc/images/tme_routed.png: $(BUILD)/flow/reports/asap7/tme/base/6_final.png
 	magick $< -resize 800x -colors 64 -strip $@
 
-# Full sign-off from a clean checkout: every stage to GDS, the sign-off command, then the
-# project's own checks on the final layout
-FINAL_DIR     := $(BUILD)/flow/results/asap7/tme/base
-SIGNOFF_STEPS := signoff-run signoff-four-state check-scan-shift check-targets
+# Full sign-off from a clean checkout: every stage to GDS, the ECO on the routed block, the
+# hand-off views, the sign-off command, then the project's own checks on the final layout
+FINAL_DIR     := $(BUILD)/flow/results/asap7/tme/eco
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := signoff-run signoff-four-state signoff-scan-shift signoff-targets check-views check-views-case \
+  layout-bad-inputs
 
-.PHONY: signoff signoff-run signoff-four-state
+.PHONY: signoff signoff-run signoff-four-state signoff-scan-shift signoff-targets
 
-signoff-run: finish
-	signoff run signoff/tme.toml --out $(SIGNOFF_OUT)/tme
+signoff-run: eco views
+	signoff run signoff/tme.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tme
 
-signoff-four-state: finish
+signoff-four-state: eco
 	$(MAKE) --no-print-directory check-four-state FOUR_STATE_NETLIST=$(FINAL_DIR)/6_final.v
 
-signoff: finish
+signoff-scan-shift: eco
+	$(MAKE) --no-print-directory check-scan-shift CHECKS_RESULTS=$(FINAL_DIR)
+
+signoff-targets: eco
+	$(MAKE) --no-print-directory check-targets CHECKS_RESULTS=$(FINAL_DIR)
+
+signoff: eco views
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \

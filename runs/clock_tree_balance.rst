@@ -100,3 +100,47 @@ of the stage (both corners in one session).
 
 Global routing needed extra iterations to reach 0 overflow (9.7 minutes), and
 its wire grew from 628,019 to 663,612 um, mostly from the ordered scan chains.
+
+After detailed routing (0 router violations) the flow's final report read::
+
+    report: final: setup WNS    -17.0 ps   TNS      -54.2 ps
+    report: final: hold  WNS      7.7 ps   TNS        0.0 ps
+    report: final: latency clk     10604 registers  min  228.3  mean  260.0  max  303.5 ps
+    report: final: latency cfg_clk   593 registers  min  330.9  mean  335.4  max  342.8 ps
+    report: final: corner fast
+    report: final: hold  WNS    -15.1 ps   TNS      -39.5 ps
+    report: final: latency clk     10604 registers  min  143.8  mean  168.1  max  205.8 ps
+
+The setup miss there is on ``scan_en`` into the SE pins, which the flow's
+constraints leave free and sign-off's func mode holds at 0. Sign-off's slack,
+clocks and electrical checks on this block (no ECO) then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first pass
+     - this run
+   * - setup func SS
+     - +19.5 ps
+     - +1.9 ps (``u_builder.cmd_queue`` to the drain SRAM's ``wd_in``)
+   * - hold func SS / TT / FF
+     - -13.1 / -42.0 / -60.4 ps (437 endpoints at FF)
+     - met / -3.9 / -15.1 ps (5 and 47 endpoints)
+   * - hold shift SS / TT / FF
+     - -49.7 / -52.6 / -60.4 ps
+     - -41.8 / -44.2 / -49.8 ps, on ``cfg_*`` inputs, which func mode times on ``cfg_clk``
+   * - port skew at FF
+     - 65.8 ps (53 of 1,418 registers over 58.8)
+     - 25.9 ps, none over
+   * - clock-pin slew at TT
+     - 85.2 ps on 64 pins
+     - 93.0 ps on 120 pins (the builder's slot leaves and the SRAM leaves)
+   * - data slew over 0.32 ns
+     - 12 pins, 0.332 ns
+     - none, worst 0.309 ns
+
+The clock slew led to the leaf splitting of commit 245605b. The setup loss
+on the drain SRAM's data inputs and the shift-mode hold on the ``cfg_*``
+inputs are left to the ECO stage. Not checked on this run: IR drop (old
+grid), DRC, LVS and the rest of sign-off.

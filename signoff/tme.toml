@@ -8,8 +8,8 @@ patience = 2
 
 [files]
 synth = "build/flow/results/asap7/tme/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tme/base/6_final.odb"
-gds = "build/flow/results/asap7/tme/base/6_final.gds"
+odb = "build/flow/results/asap7/tme/eco/6_final.odb"
+gds = "build/flow/results/asap7/tme/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -227,7 +227,10 @@ foreach net [$block getNets] {
 puts "eco: $destroyed wires destroyed in all"
 
 # Finish the incremental global route
-global_route -end_incremental
+# The flow's global route needed extra iterations to clear its last overflow, and the
+# incremental end stopped with GRT-0116 on the ECO of commit 423a597. The few overflowed edges
+# are left to the detailed router, whose violations the stage counts and refuses below.
+global_route -end_incremental -allow_congestion -congestion_iterations 30 -verbose
 
 # Route the block
 # DRT-1231 (a pin without an access point) can stop the router on nets that the ECO did not

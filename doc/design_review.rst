@@ -174,5 +174,7 @@ Second review
      - The flow places supply pins at the M7 strap ends only, and
        ``make check-floorplan`` checks them (item "supply pins only at the
        ends of M7 straps on the north and south edges"). Fed there only,
-       the first sign-off run reads 3.28% on VDD and 4.15% on VSS against
-       3% (runs/first_signoff.rst), so the grid still has to be sized up.
+       the first sign-off run read 3.28% on VDD and 4.15% on VSS against
+       3% (runs/first_signoff.rst). The grid of ``flow/scripts/pdn.tcl``
+       was sized from that result, and its sign-off IR run reads 2.18% on
+       VDD and 2.12% on VSS (runs/ir_grid.rst, grid 4).

@@ -14,4 +14,5 @@ with fences. It is closed on ASAP7 with a seven-layer stack at 850 MHz.
    interface
    protocol_models
    integration
+   release
    design_review

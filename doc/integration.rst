@@ -308,13 +308,15 @@ from these pins, with each SRAM taken at 2 mW. Drops of the levels add, so the
 drop of the partition and chip grid up to these pins must be budgeted on top
 of the block figure.
 
-.. IR figure and SRAM power: to be filled in from the sign-off run that closes
-   static drop.
+The block's static drop, fed at those pins only, is 2.18% on VDD and 2.12% on
+VSS at sign-off with the grid of ``flow/scripts/pdn.tcl`` (run record "Power
+grid for static drop within 2.7%", grid 4). That run was made on an earlier
+routed block than the ECO block that the views now come from, and a whole
+sign-off run of the ECO block has not yet read it.
 
-**Block IR drop (to be filled in):** VDD ___ %, VSS ___ %, from sign-off run
-___ (commit ___).
-
-**SRAM power (to be filled in):** ___
+Each SRAM is counted at its Liberty power plus 2 mW, which is how the
+specification's 2 mW per SRAM is carried. The SRAM views are typical only, so
+the SRAM power, and with it the drop, is an estimate.
 
 Hand-off views
 ==============

@@ -111,3 +111,13 @@ those figures are estimates.
      - 0 (beyond stock classes)
      - 9,566 cells
      - 68,494 (with clock tree and hold buffers)
+   * - clean_checkout_245605b.rst (clean checkout, flow report)
+     - 245605b
+     - GDS; ECO stopped in global route
+     - +6.9 (SS)
+     - 0
+     - +7.1 (SS), -32.9 (FF); 3,606 hold buffers
+     - 0
+     - 0 (router)
+     - 21,988 (with macros)
+     - 62,718 with taps and macros, after routing

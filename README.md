@@ -11,19 +11,27 @@ closed as one flat block on ASAP7 with a seven-layer stack (M1 to M7) at
 ![Routed tme, 286.2 x 143.1 um](doc/images/tme_routed.png)
 
 The block is **not signed off**. The RTL, testbench, protocol models, scan
-stitching, clock tree, routing and GDS are in place, and one whole sign-off run
-in both modes has been made on the routed block: 23 checks pass (among them
-bench, gatesim, equivalence, crossings, routing, DRC and LVS) and the misses
-(hold, clock slew and port skew, a few slews, static IR drop) stand in
-`signoff/pending` with their figures.
+stitching, clock tree, power grid, routing, GDS, the hold and slew ECO stage
+and the hand-off view scripts are in place. The last whole sign-off run on a
+routed block is the first one (runs/first_signoff.rst). Since then the clock
+tree and the grid were reworked: a clean checkout of 245605b routes with the
+latest `clk` register at 323.7 ps at SS, 3,606 hold buffers where there were
+6,474, and hold met at SS before the ECO (runs/clean_checkout_245605b.rst);
+the new grid read 2.18% and 2.12% of static drop at sign-off
+(runs/ir_grid.rst). The ECO on that block and the whole sign-off run of its
+result had not ended when this was written. Every open miss stands in
+`signoff/pending` with its figure, and release 1.0 is not made.
 
-RTL freeze is declared at commit 4b8b093, the last change to `rtl/`. The whole
-sign-off run called for no RTL change, coverage runs in CI (above 90% of lines
-and branches), and every open miss is physical. From here an RTL or test change
-goes in as a patch under `eco/` that make applies to a copy. The outline is
-fixed with it: a 286.20 x 143.10 um die (40,955 um2, ratio 2:1) and a
-284.04 x 140.94 um core at 52.0% starting utilization from the synthesized
-area.
+RTL freeze is declared at commit 4b8b093, the last change to `rtl/`. The
+outline is fixed with it: a 286.20 x 143.10 um die (40,955 um2, ratio 2:1) and
+a 284.04 x 140.94 um core at 52.0% starting utilization from the synthesized
+area. After freeze, a change asked for as an ECO goes in as a patch under
+`eco/`, to be applied to a copy, so that the frozen RTL and scripts still
+rebuild the database. No such change has been asked for, so neither `eco/` nor
+a make rule that applies its patches exists yet. Any other RTL change after freeze needs a reason from a
+report, a review or a failing test, named in its commit and in
+`doc/design_review.rst`. The physical hold and slew repair on the routed block
+(`make eco`) is a scripted stage of the flow and changes no RTL.
 
 ## Targets and results
 
@@ -37,14 +45,15 @@ area.
 | Sweep | 64 cycles without reports | 64 (`FIGURE sweep_cycles`) | `signoff --only lock,design,bench` | 4b8b093 |
 | SLVT share | at most 35% of cells | 7.2% in the routed block (`make check-targets`) | runs/first_signoff.rst | 7de9883 |
 | Strap share of tracks | at most a fifth on M4 to M7 | M4 0%, M5 6.1%, M6 14.0%, M7 11.9% | `make check-floorplan` | 4b8b093 |
+| Setup and hold, flow report of the clean build before the ECO | no negative slack | setup +6.9 ps at SS; hold +7.1 ps at SS, -32.9 ps at FF (TNS -550.4 ps); sign-off not run on it | runs/clean_checkout_245605b.rst | 245605b |
 | Setup and hold, sign-off (func and shift, SS/TT/FF) | no negative slack | setup +19.5 ps at func SS; hold -13.1 ps (SS), -42.0 (TT), -60.4 (FF) in func, down to -60.4 in shift (missed) | runs/first_signoff.rst | 7de9883 |
-| Insertion delay at SS | 350 ps core, 420 ps `cfg_clk` | mean arrival 299 ps `clk`, 374 ps `cfg_clk` (sign-off); latest core register 357.5 ps (flow report, missed by 7.5 ps) | runs/first_signoff.rst, runs/first_routed_pass.rst | 7de9883 |
-| Clock slew and port skew | 60 ps at TT; 5% of the period at port registers | 85.2 ps on 64 pins; 65.8 ps (missed) | runs/first_signoff.rst | 7de9883 |
-| Static IR drop | at most 3% per rail | VDD 3.28%, VSS 4.15% (missed; SRAM power is an estimate) | runs/first_signoff.rst | 7de9883 |
+| Insertion delay at SS, routed (flow report) | 350 ps core, 420 ps `cfg_clk` | `clk` 234.5 / 264.6 / 323.7 ps (min / mean / max), `cfg_clk` 329.3 to 342.3 ps | runs/clean_checkout_245605b.rst | 245605b |
+| Clock slew and port skew | 60 ps at TT; 5% of the period at port registers | 85.2 ps on 64 pins; 65.8 ps (missed; the tree has changed since, and sign-off has not read it again) | runs/first_signoff.rst | 7de9883 |
+| Static IR drop | at most 3% per rail | VDD 2.18%, VSS 2.12% at sign-off on the grid now in the flow (SRAM power is an estimate) | runs/ir_grid.rst (grid 4) | 8657ed8 |
 | DRC and LVS | no marker beyond stock classes; every pin traced | 0 and pass | runs/first_signoff.rst | 7de9883 |
-| Router violations | none | 0 | runs/first_routed_pass.rst | 41947e5 |
-| Insertion delay at SS, clock tree stage | 350 ps core, 420 ps `cfg_clk` | core 255 to 341 ps, `cfg_clk` 379 to 387 ps | runs/full_pass_aligned_macros.rst | 41947e5 |
-| Global-route overflow | none before detailed routing | 0 | runs/full_pass_aligned_macros.rst | 41947e5 |
+| Router violations | none | 0 | runs/clean_checkout_245605b.rst | 245605b |
+| Insertion delay at SS, clock tree stage | 350 ps core, 420 ps `cfg_clk` | core 243.1 to 315.0 ps, `cfg_clk` 346.2 to 357.0 ps | runs/clean_checkout_245605b.rst | 245605b |
+| Global-route overflow | none before detailed routing | 0 | runs/clean_checkout_245605b.rst | 245605b |
 | Scan chains | eight, each within 10% of the mean | eight of 1,399 to 1,400 flops; every scan port on a `clk` register | `make check-targets` on the clock-tree database | 41947e5 |
 | No shape above M7 in the GDS | none | none (`gds: no shape above M7`) | runs/first_routed_pass.rst | 41947e5 |
 
@@ -53,9 +62,15 @@ figure is an estimate.
 
 The project's own checks on the routed block (commit 7de9883): the four-state
 simulation of the final netlist shows no unknown control output after reset,
-the scan shift passes all eight chains, and the targets check passes all but
-its two insertion-delay items, whose `cfg_clk` figure disagrees with sign-off's
-and is listed as suspect in `signoff/pending`.
+the scan shift passes all eight chains, and the targets check passed all but
+its two insertion-delay items. The insertion-delay check has since been made
+to measure the latest nominal arrival at every sink from the `clk` port
+(runs/insertion_delay_check.rst), and has not yet run on the clean build.
+
+CI (`.ci/run`, the test command `make ci`) passed 5 of 5 steps on clean clones
+with an empty HOME, in 52 min 27 s and 26 min 57 s with flow runs beside it
+(runs/clean_checkout_245605b.rst). It was not timed alone, and it is not shown
+to meet the 20 minute aim.
 
 ## Use
 
@@ -65,7 +80,9 @@ and is listed as suspect in `signoff/pending`.
 | `make bench` | the testbench alone (Verilator), eight runs |
 | `make model` | the two Murphi models (needs the Debian package `rumur`, which the target installs) |
 | `make platform synth floorplan place cts route finish` | the seven-layer platform and the flow stages to GDS, each rerun when the content of its inputs changes |
-| `make signoff` | every stage to GDS, then the sign-off command in both modes and the project's own checks (four-state simulation of the final netlist, scan shift through every chain, the targets that sign-off does not measure) |
+| `make eco` | the hold and slew repair on the routed block (`flow/scripts/eco.tcl`): the flow variant `eco`, with its database, netlist, parasitics and GDS |
+| `make views` | the hand-off views from the ECO's database: GDS, abstract LEF, six Liberty models, netlist, SPEF and integration SDC; `make views-commit` copies the LEF and Liberty models to `views/` |
+| `make signoff` | every stage to GDS, the ECO and the views, then the sign-off command in both modes and the project's own checks (four-state simulation of the final netlist, scan shift through every chain, the targets that sign-off does not measure, the view checks); `SIGNOFF_FLAGS=--record` adds the run to `runs/signoff.csv` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
 The design is flat, so there is no hierarchy to time flat.

@@ -43,7 +43,7 @@ ci:
 # Layout picture for the README, scaled from the flow's final picture
 picture: doc/images/tme_routed.png
 
-doc/images/tme_routed.png: $(BUILD)/flow/reports/asap7/tme/base/6_final.png
+doc/images/tme_routed.png: $(BUILD)/flow/reports/asap7/tme/eco/6_final.png
 	magick $< -resize 800x -colors 64 -strip $@
 
 # Full sign-off from a clean checkout: every stage to GDS, the ECO on the routed block, the

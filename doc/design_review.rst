@@ -176,5 +176,6 @@ Second review
        ends of M7 straps on the north and south edges"). Fed there only,
        the first sign-off run read 3.28% on VDD and 4.15% on VSS against
        3% (runs/first_signoff.rst). The grid of ``flow/scripts/pdn.tcl``
-       was sized from that result, and its sign-off IR run reads 2.18% on
-       VDD and 2.12% on VSS (runs/ir_grid.rst, grid 4).
+       was sized from that result (runs/ir_grid.rst), and the sign-off of the
+       ECO block of the clean checkout 245605b reads 2.31% on VDD and 2.23%
+       on VSS (runs/eco_signoff_245605b.rst).

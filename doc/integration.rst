@@ -308,11 +308,11 @@ from these pins, with each SRAM taken at 2 mW. Drops of the levels add, so the
 drop of the partition and chip grid up to these pins must be budgeted on top
 of the block figure.
 
-The block's static drop, fed at those pins only, is 2.18% on VDD and 2.12% on
-VSS at sign-off with the grid of ``flow/scripts/pdn.tcl`` (run record "Power
-grid for static drop within 2.7%", grid 4). That run was made on an earlier
-routed block than the ECO block that the views now come from, and a whole
-sign-off run of the ECO block has not yet read it.
+The block's static drop, fed at those pins only, is 2.31% on VDD (16.2 mV)
+and 2.23% on VSS (15.6 mV) at sign-off of the ECO block, the block that the
+views come from (run record "Whole sign-off of the ECO block of the clean
+checkout 245605b"). Total power in that run is 57.2 mW, 44.4 mW of it in the
+SRAMs.
 
 Each SRAM is counted at its Liberty power plus 2 mW, which is how the
 specification's 2 mW per SRAM is carried. The SRAM views are typical only, so
@@ -414,10 +414,12 @@ Status
 The block is not signed off yet. Results, and the targets that are still
 open, are listed in the README. These points concern integration:
 
-* The views were built from the block of the main flow (``base``). The ECO
-  block replaces it once it is routed, and its views are built the same way.
-* Hold at the ports is open. Sign-off has hold misses of up to 60 ps at FF,
-  and the port registers miss their skew limit.
-* The latest core register at SS is 7.5 ps beyond the 350 ps insertion target.
-* The static drop of the block misses its 3% limit, and its SRAM power is an
-  estimate.
+* The views in ``views/`` and the builds of ``make views`` come from the ECO
+  block of the clean checkout 245605b. The insertion-delay table above was
+  measured on the first-pass block and has not been written again from the
+  ECO block; ``make views`` prints the new figures (SS ``clk`` flat timing of
+  the views run is in its log).
+* Sign-off of the ECO block finds no hold, setup, slew, clock-slew or
+  port-skew miss in either mode (run record "Whole sign-off of the ECO block
+  of the clean checkout 245605b").
+* The SRAM views are typical only, so SRAM timing and power are estimates.

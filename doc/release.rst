@@ -10,11 +10,12 @@ State
 =====
 
 - The last clean checkout (run record "Clean checkout of 245605b") reached
-  GDS with no router violation and no global-route overflow. Its ECO stopped
-  in global routing at the first attempt; a second attempt, with the commit
-  that lets the incremental route end with its last overflow, had not ended
-  when this page was written.
-- No release run has been made, so no commit is signed.
+  GDS with no router violation and no global-route overflow. Its ECO passed
+  at the second attempt, and sign-off of the ECO block passed every check in
+  both modes except pending rows that were no longer needed, the views
+  committed from the older block, and the record (run record "Whole sign-off
+  of the ECO block of the clean checkout 245605b").
+- No release run (``--release``) has been made, so no commit is signed.
 
 Views it will ship
 ==================
@@ -23,9 +24,9 @@ Views it will ship
 abstract LEF, Liberty models for ``func`` and ``shift`` at SS, TT and FF
 (each written in a session of its own), the final netlist, a SPEF for each
 corner and an integration SDC for each mode and corner. The abstract LEF and
-the six models are committed under ``views/``; the copies there were built
-from the first-pass routed block, and sign-off's ``rebuilt`` check compares
-them with the ones just built.
+the six models are committed under ``views/``, built from the ECO block of the
+clean checkout 245605b, and sign-off's ``rebuilt`` check compares them with
+the ones just built.
 
 Open items
 ==========

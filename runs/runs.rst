@@ -121,3 +121,13 @@ those figures are estimates.
      - 0 (router)
      - 21,988 (with macros)
      - 62,718 with taps and macros, after routing
+   * - eco_signoff_245605b.rst (sign-off command on the ECO block)
+     - 245605b (flow), cd11c98 (ECO)
+     - sign-off of the ECO's GDS
+     - +46.8 (func SS)
+     - 0
+     - +6.1 (FF), +33.1 (SS); 3,606 hold buffers at the tree, 287 ECO buffers
+     - 0 (ECO's incremental route allowed to end with overflow; router 0)
+     - 0
+     - 8,996.5 cells
+     - 57,741

@@ -10,17 +10,18 @@ closed as one flat block on ASAP7 with a seven-layer stack (M1 to M7) at
 
 ![Routed tme, 286.2 x 143.1 um](doc/images/tme_routed.png)
 
-The block is **not signed off**. The RTL, testbench, protocol models, scan
-stitching, clock tree, power grid, routing, GDS, the hold and slew ECO stage
-and the hand-off view scripts are in place. The last whole sign-off run on a
-routed block is the first one (runs/first_signoff.rst). Since then the clock
-tree and the grid were reworked: a clean checkout of 245605b routes with the
-latest `clk` register at 323.7 ps at SS, 3,606 hold buffers where there were
-6,474, and hold met at SS before the ECO (runs/clean_checkout_245605b.rst);
-the new grid read 2.18% and 2.12% of static drop at sign-off
-(runs/ir_grid.rst). The ECO on that block and the whole sign-off run of its
-result had not ended when this was written. Every open miss stands in
-`signoff/pending` with its figure, and release 1.0 is not made.
+The block is **not signed off** yet. A clean checkout of 245605b, taken
+through the hold and slew ECO (commit cd11c98), passed every sign-off check
+on its routed block in both modes: setup +46.8 ps and hold +6.1 ps at worst,
+clock slew 43.9 ps, static drop 2.31% and 2.23%, DRC and LVS clean
+(runs/eco_signoff_245605b.rst). That run still ended SIGNOFF FAIL, only on
+pending rows that nothing failed under any more, on the views committed from
+the older block, and on its record; commits e7e2397 and 9dfae62 cleared them.
+The run with `--record` on those commits, and the project's own checks on the
+ECO block, are in the same record. The clean checkout did not run as one
+`make signoff`: the ECO commits were pulled into it after its stages, which
+did not rerun. Release 1.0 is not made. What is open stands in
+`signoff/pending`.
 
 RTL freeze is declared at commit 4b8b093, the last change to `rtl/`. The
 outline is fixed with it: a 286.20 x 143.10 um die (40,955 um2, ratio 2:1) and
@@ -43,14 +44,12 @@ report, a review or a failing test, named in its commit and in
 | Outline | 2:1 at 52% starting utilization | 286.20 x 143.10 um die, 51.97% at floorplan | `make check-floorplan` | 4b8b093 |
 | PTE rate | 4 a cycle | 4.000 (`FIGURE pte_per_cycle`) | `signoff --only lock,design,bench` | 4b8b093 |
 | Sweep | 64 cycles without reports | 64 (`FIGURE sweep_cycles`) | `signoff --only lock,design,bench` | 4b8b093 |
-| SLVT share | at most 35% of cells | 7.2% in the routed block (`make check-targets`) | runs/first_signoff.rst | 7de9883 |
 | Strap share of tracks | at most a fifth on M4 to M7 | M4 0%, M5 6.1%, M6 14.0%, M7 11.9% | `make check-floorplan` | 4b8b093 |
-| Setup and hold, flow report of the clean build before the ECO | no negative slack | setup +6.9 ps at SS; hold +7.1 ps at SS, -32.9 ps at FF (TNS -550.4 ps); sign-off not run on it | runs/clean_checkout_245605b.rst | 245605b |
-| Setup and hold, sign-off (func and shift, SS/TT/FF) | no negative slack | setup +19.5 ps at func SS; hold -13.1 ps (SS), -42.0 (TT), -60.4 (FF) in func, down to -60.4 in shift (missed) | runs/first_signoff.rst | 7de9883 |
+| Setup and hold, sign-off of the ECO block (func and shift, SS/TT/FF) | no negative slack | setup +46.8 ps at func SS; hold +6.1 ps at FF, +20.3 at TT, +33.1 at SS in both modes | runs/eco_signoff_245605b.rst | cd11c98 (ECO) on 245605b |
 | Insertion delay at SS, routed (flow report) | 350 ps core, 420 ps `cfg_clk` | `clk` 234.5 / 264.6 / 323.7 ps (min / mean / max), `cfg_clk` 329.3 to 342.3 ps | runs/clean_checkout_245605b.rst | 245605b |
-| Clock slew and port skew | 60 ps at TT; 5% of the period at port registers | 85.2 ps on 64 pins; 65.8 ps (missed; the tree has changed since, and sign-off has not read it again) | runs/first_signoff.rst | 7de9883 |
-| Static IR drop | at most 3% per rail | VDD 2.18%, VSS 2.12% at sign-off on the grid now in the flow (SRAM power is an estimate) | runs/ir_grid.rst (grid 4) | 8657ed8 |
-| DRC and LVS | no marker beyond stock classes; every pin traced | 0 and pass | runs/first_signoff.rst | 7de9883 |
+| Clock slew and port skew | 60 ps at TT; 5% of the period at port registers | 43.9 ps; port skew passes | runs/eco_signoff_245605b.rst | cd11c98 (ECO) on 245605b |
+| Static IR drop | at most 3% per rail | VDD 2.31%, VSS 2.23% at sign-off of the ECO block (SRAM power is an estimate) | runs/eco_signoff_245605b.rst | cd11c98 (ECO) on 245605b |
+| DRC and LVS | no marker beyond stock classes; every pin traced | 0 and pass | runs/eco_signoff_245605b.rst | cd11c98 (ECO) on 245605b |
 | Router violations | none | 0 | runs/clean_checkout_245605b.rst | 245605b |
 | Insertion delay at SS, clock tree stage | 350 ps core, 420 ps `cfg_clk` | core 243.1 to 315.0 ps, `cfg_clk` 346.2 to 357.0 ps | runs/clean_checkout_245605b.rst | 245605b |
 | Global-route overflow | none before detailed routing | 0 | runs/clean_checkout_245605b.rst | 245605b |

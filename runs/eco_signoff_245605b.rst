@@ -81,3 +81,36 @@ Other figures of the same run (``report.json``):
 - wire length 540,521 um, 654,074 vias, 0 router violations, 0 DRC markers;
 - coverage 100% of lines and 98.3% of branches; mutants 96.7% (control
   85.0%).
+
+Recorded run
+============
+
+``signoff run signoff/tme.toml --record --out build/signoff/tme`` in the same
+build, configuration of 9dfae62 (pending rows cleared, views of the ECO block
+committed), 17:06 to 17:34 UTC. Verdict line:
+
+.. code-block:: text
+
+   SIGNOFF PASS tme: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its 14 figures are the last row of runs/signoff.csv (setup 0.04684 ns, hold
+0.006083 ns, power 57.239 mW, wire length 540,520 um).
+
+Own checks on the ECO block
+===========================
+
+Run one by one in the same build (the make targets of ``make signoff``):
+
+- four-state simulation of the final netlist: PASS, 0 unknown samples in 815
+  cycles;
+- scan shift: PASS, 8 chains of 1,399 to 1,400 flops;
+- view checks: the abstract PASS, and the six timing models PASS (20 slacks
+  each, within 5.0 ps of the flat block);
+- targets: 8 of 9 pass, among them insertion delay (``clk`` 241.3 / 272.1 /
+  332.8 ps at SS, 154.0 / 176.2 / 227.9 at FF; ``cfg_clk`` 339.4 to 352.4 ps
+  at SS, 218.5 to 232.4 at FF) and SLVT share (8.9%). The ninth, the 52%
+  starting utilization, did not run: ``signoff-targets`` points the check at
+  the ECO folder, which holds no floorplan database. It is listed in
+  ``signoff/pending`` as targets_starting_utilization.
+
+``layout-bad-inputs`` and ``check-views-case`` were not run on this build.

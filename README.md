@@ -10,18 +10,15 @@ closed as one flat block on ASAP7 with a seven-layer stack (M1 to M7) at
 
 ![Routed tme, 286.2 x 143.1 um](doc/images/tme_routed.png)
 
-The block is **not signed off** yet. A clean checkout of 245605b, taken
-through the hold and slew ECO (commit cd11c98), passed every sign-off check
-on its routed block in both modes: setup +46.8 ps and hold +6.1 ps at worst,
-clock slew 43.9 ps, static drop 2.31% and 2.23%, DRC and LVS clean
-(runs/eco_signoff_245605b.rst). That run still ended SIGNOFF FAIL, only on
-pending rows that nothing failed under any more, on the views committed from
-the older block, and on its record; commits e7e2397 and 9dfae62 cleared them.
-The run with `--record` on those commits, and the project's own checks on the
-ECO block, are in the same record. The clean checkout did not run as one
+**Sign-off: SIGNOFF PASS** (29 passed) on the ECO block of a clean checkout of
+245605b, with the configuration of 9dfae62, recorded in runs/signoff.csv
+(runs/eco_signoff_245605b.rst): setup +46.8 ps and hold +6.1 ps at worst in
+both modes, clock slew 43.9 ps, static drop 2.31% and 2.23%, DRC and LVS clean.
+The project's own checks on that block pass but for one: the starting
+utilization item of the targets check read the wrong folder and did not run
+(listed in `signoff/pending`). The clean checkout did not run as one
 `make signoff`: the ECO commits were pulled into it after its stages, which
-did not rerun. Release 1.0 is not made. What is open stands in
-`signoff/pending`.
+did not rerun. Release 1.0 (`--release`) is not made.
 
 RTL freeze is declared at commit 4b8b093, the last change to `rtl/`. The
 outline is fixed with it: a 286.20 x 143.10 um die (40,955 um2, ratio 2:1) and
@@ -46,7 +43,8 @@ report, a review or a failing test, named in its commit and in
 | Sweep | 64 cycles without reports | 64 (`FIGURE sweep_cycles`) | `signoff --only lock,design,bench` | 4b8b093 |
 | Strap share of tracks | at most a fifth on M4 to M7 | M4 0%, M5 6.1%, M6 14.0%, M7 11.9% | `make check-floorplan` | 4b8b093 |
 | Setup and hold, sign-off of the ECO block (func and shift, SS/TT/FF) | no negative slack | setup +46.8 ps at func SS; hold +6.1 ps at FF, +20.3 at TT, +33.1 at SS in both modes | runs/eco_signoff_245605b.rst | cd11c98 (ECO) on 245605b |
-| Insertion delay at SS, routed (flow report) | 350 ps core, 420 ps `cfg_clk` | `clk` 234.5 / 264.6 / 323.7 ps (min / mean / max), `cfg_clk` 329.3 to 342.3 ps | runs/clean_checkout_245605b.rst | 245605b |
+| Insertion delay at SS, ECO block (own check) | 350 ps core, 420 ps `cfg_clk` | `clk` 241.3 / 272.1 / 332.8 ps (min / mean / max), `cfg_clk` 339.4 to 352.4 ps | runs/eco_signoff_245605b.rst | cd11c98 (ECO) on 245605b |
+| SLVT share | at most 35% of cells | 8.9% (`make check-targets` on the ECO block) | runs/eco_signoff_245605b.rst | cd11c98 (ECO) on 245605b |
 | Clock slew and port skew | 60 ps at TT; 5% of the period at port registers | 43.9 ps; port skew passes | runs/eco_signoff_245605b.rst | cd11c98 (ECO) on 245605b |
 | Static IR drop | at most 3% per rail | VDD 2.31%, VSS 2.23% at sign-off of the ECO block (SRAM power is an estimate) | runs/eco_signoff_245605b.rst | cd11c98 (ECO) on 245605b |
 | DRC and LVS | no marker beyond stock classes; every pin traced | 0 and pass | runs/eco_signoff_245605b.rst | cd11c98 (ECO) on 245605b |

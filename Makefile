@@ -65,7 +65,7 @@ signoff-scan-shift: eco
 	$(MAKE) --no-print-directory check-scan-shift CHECKS_RESULTS=$(FINAL_DIR)
 
 signoff-targets: eco
-	$(MAKE) --no-print-directory check-targets CHECKS_RESULTS=$(FINAL_DIR)
+	$(MAKE) --no-print-directory check-targets CHECKS_RESULTS=$(FINAL_DIR) CHECKS_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb
 
 signoff: eco views
 	@passed=0; failed=0; \

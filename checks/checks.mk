@@ -8,6 +8,9 @@ CHECKS_PLATFORM ?= $(BUILD)/platform/asap7_m7
 # Inputs of the layout checks, latest stage first
 CHECKS_DB   ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 CHECKS_GDS  ?= $(wildcard $(CHECKS_RESULTS)/6_final.gds)
+# The floorplan database gives the starting utilization. The ECO variant has none of its own, so
+# make signoff names the base variant's.
+CHECKS_FLOORPLAN ?= $(CHECKS_RESULTS)/2_floorplan.odb
 # The routed database is timed with the flow's SPEF, an earlier one with a placement estimate
 CHECKS_SPEF ?= $(if $(filter %/6_final.odb,$(CHECKS_DB)),$(wildcard $(CHECKS_RESULTS)/6_final.spef))
 
@@ -47,7 +50,8 @@ check-targets:
 	@mkdir -p $(CHECKS_WORK)
 	@command -v openroad > /dev/null || { echo "CHECK targets FAIL no_openroad"; exit 1; }
 	@set -o pipefail; \
-	TARGETS_DB=$(CHECKS_DB) TARGETS_GDS=$(CHECKS_GDS) TARGETS_SPEF='$(CHECKS_SPEF)' TARGETS_PLATFORM=$(CHECKS_PLATFORM) \
+	TARGETS_DB=$(CHECKS_DB) TARGETS_GDS=$(CHECKS_GDS) TARGETS_SPEF='$(CHECKS_SPEF)' TARGETS_FLOORPLAN=$(CHECKS_FLOORPLAN) \
+	  TARGETS_PLATFORM=$(CHECKS_PLATFORM) \
 	  timeout 1800 $(OPENROAD_CHECK) checks/targets.tcl 2>&1 | tee $(CHECKS_WORK)/targets.log | grep --line-buffered -E '^(targets:|CHECK )'; \
 	  status=$$?; \
 	  if ! grep -q '^CHECK targets ' $(CHECKS_WORK)/targets.log; then \
@@ -89,14 +93,17 @@ check-scan-shift-bad:
 	@grep '^CHECK scan_shift FAIL' $(CHECKS_WORK)/scan_shift_bad.log
 	@echo "checks: scan_shift failed on the broken chain, as it must"
 
-# A square die, half SLVT, wide M5 straps, an M8 shape and no stitched chain
+# A square die, half SLVT, wide M5 straps, an M8 shape, no stitched chain, and as floorplan
+# the same layout, far from 52% utilization
 check-targets-bad:
 	@mkdir -p $(CHECKS_WORK)
 	@if TARGETS_DB=$(CHECKS_CASES)/targets_bad.def TARGETS_GDS=$(CHECKS_CASES)/gds_above_m7.txt \
+	    TARGETS_FLOORPLAN=$(CHECKS_CASES)/targets_bad.def \
 	    TARGETS_PLATFORM=$(CHECKS_PLATFORM) timeout 600 $(OPENROAD_CHECK) checks/targets.tcl \
 	    > $(CHECKS_WORK)/targets_bad.log 2>&1; then \
 	  echo "checks: targets passed the bad layout, see $(CHECKS_WORK)/targets_bad.log"; exit 1; fi
-	@for item in 'clk insertion' 'SLVT at most' 'straps at most' 'no shape above M7' 'eight scan chains' 'every scan port' 'outline 2:1'; do \
+	@for item in 'clk insertion' 'SLVT at most' 'straps at most' 'no shape above M7' 'eight scan chains' 'every scan port' 'outline 2:1' \
+	    '52% starting utilization'; do \
 	  grep "^targets: FAIL $$item" $(CHECKS_WORK)/targets_bad.log || { echo "checks: no failure of '$$item'"; exit 1; }; \
 	done
 	@grep '^CHECK targets FAIL' $(CHECKS_WORK)/targets_bad.log

@@ -396,7 +396,12 @@ proc utilization {block} {
 puts "targets: [format %.1f [utilization $block]]% utilization in [file tail $design]"
 set floorplan [setting TARGETS_FLOORPLAN [file join [file dirname $design] 2_floorplan.odb]]
 set name "52% starting utilization"
-if {![file exists $floorplan]} {
+if {[file normalize $floorplan] eq [file normalize $design]} {
+  # A case that gives its own layout as the floorplan is read as it is
+  set start [utilization $block]
+  result $name [expr {abs($start - 52.0) <= 1.0 ? "PASS" : "FAIL"}] \
+    "[format %.1f $start]% in [file tail $floorplan]"
+} elseif {![file exists $floorplan]} {
   result $name FAIL "floorplan database $floorplan not found"
 } else {
   set floorplan_db [odb::dbDatabase_create]

@@ -107,10 +107,9 @@ foreach prefix {cmd wr tex cfg scan} {
         set difference [format %+.2f [expr {$slack - $bare_slack}]]
         set verdict [expr {abs($difference) <= $tolerance ? "PASS" : "FAIL"}]
       }
-      # Output hold is shown only, because a model keeps one clock-to-output delay, the late one.
-      if {$direction eq "output" && $check eq "hold"} {
-        set verdict "NOTE"
-      } elseif {$verdict eq "FAIL"} {
+      # Output hold is judged like the rest. A model that keeps only the late clock-to-output
+      # delay reads it optimistic and fails here.
+      if {$verdict eq "FAIL"} {
         incr failed
       }
       lappend rows [list $prefix $direction $check $flat_slack $bare_slack $slack $difference $verdict]
@@ -131,4 +130,4 @@ if {$failed} {
   puts "CHECK view_timing FAIL $failed of [llength $rows] slacks differ by more than $tolerance ps"
   exit 1
 }
-puts "CHECK view_timing PASS [llength $rows] slacks, setup and input hold within $tolerance ps"
+puts "CHECK view_timing PASS [llength $rows] slacks, setup and hold within $tolerance ps"

@@ -125,7 +125,7 @@ check-views-timing: $(VIEWS_MODELS) $(VIEWS_CONSTRAINTS)
 	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	  echo "view_timing: tme_$${mode}_$${corner}"; \
 	  $(call view_timing_run,$${mode},$${corner},$(VIEWS_DIR)/lib/tme_$${mode}_$${corner}.lib,timing_$${mode}_$${corner}); \
-	  grep -E '^(view_timing: (PASS|FAIL|NOTE)|CHECK )' $(VIEWS_CHECK_WORK)/timing_$${mode}_$${corner}.log; \
+	  grep -E '^(view_timing: (PASS|FAIL)|CHECK )' $(VIEWS_CHECK_WORK)/timing_$${mode}_$${corner}.log; \
 	  grep -q '^CHECK view_timing PASS' $(VIEWS_CHECK_WORK)/timing_$${mode}_$${corner}.log || failed=$$((failed + 1)); \
 	done; done; \
 	echo "view_timing: $$failed of 6 models failed"; [ $$failed -eq 0 ]
@@ -150,7 +150,9 @@ check-views-abstract-case: $(VIEWS_DIR)/lef/tme.lef
 	@grep '^CHECK view_abstract FAIL' $(VIEWS_CHECK_WORK)/abstract_bad.log
 	@echo "views: view_abstract failed on the bad abstract, as it must"
 
-# The clock-to-output arc of cmd_ready made 20% slower in the func model at SS
+# The clock-to-output arc of cmd_ready made 20% slower in the func model at SS must fail output
+# setup. The same arc cut to a tenth must fail output hold with the model below the flat block,
+# which the late-only arc of a good model never is.
 check-views-timing-case: $(VIEWS_DIR)/lib/tme_func_ss.lib $(VIEWS_DIR)/sdc/tme_func_ss.sdc
 	@mkdir -p $(VIEWS_CHECK_WORK)
 	tclsh $(VIEWS_CASES)/model_arc_scaled.tcl $< $(VIEWS_CHECK_WORK)/tme_func_ss_scaled.lib cmd_ready 1.2
@@ -158,4 +160,10 @@ check-views-timing-case: $(VIEWS_DIR)/lib/tme_func_ss.lib $(VIEWS_DIR)/sdc/tme_f
 	  echo "views: view_timing passed the scaled model, see $(VIEWS_CHECK_WORK)/timing_bad.log"; exit 1; fi
 	@grep '^view_timing: FAIL cmd  *output setup' $(VIEWS_CHECK_WORK)/timing_bad.log
 	@grep '^CHECK view_timing FAIL' $(VIEWS_CHECK_WORK)/timing_bad.log
-	@echo "views: view_timing failed on the scaled arc, as it must"
+	@echo "views: view_timing failed on the slower arc, as it must"
+	tclsh $(VIEWS_CASES)/model_arc_scaled.tcl $< $(VIEWS_CHECK_WORK)/tme_func_ss_fast.lib cmd_ready 0.1
+	@if $(call view_timing_run,func,ss,$(VIEWS_CHECK_WORK)/tme_func_ss_fast.lib,timing_bad_hold); then \
+	  echo "views: view_timing passed the fast model, see $(VIEWS_CHECK_WORK)/timing_bad_hold.log"; exit 1; fi
+	@grep -E '^view_timing: FAIL cmd +output hold .* difference +-[0-9]' $(VIEWS_CHECK_WORK)/timing_bad_hold.log
+	@grep '^CHECK view_timing FAIL' $(VIEWS_CHECK_WORK)/timing_bad_hold.log
+	@echo "views: view_timing failed on the fast arc, as it must"

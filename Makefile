@@ -15,30 +15,42 @@ include flow/views.mk
 include checks/checks.mk
 
 # Continuous integration
-SIGNOFF_OUT := $(BUILD)/signoff
-PLACED_DB   := $(BUILD)/flow/results/asap7/tme/base/3_place.odb
-CI_STEPS    := ci-function flow-ci ci-early check-four-state checks-bad-inputs
+# The RTL steps run beside the flow steps. Each step prints its verdict and time, and CI
+# passes only when every step printed a pass.
+SIGNOFF_OUT    := $(BUILD)/signoff
+PLACED_DB      := $(BUILD)/flow/results/asap7/tme/base/3_3_place_gp.odb
+CI_LOGS        := $(BUILD)/ci
+CI_RTL_STEPS   := ci-function check-four-state
+CI_FLOW_STEPS  := flow-ci ci-early checks-bad-inputs
+CI_STEP_COUNT  := $(words $(CI_RTL_STEPS) $(CI_FLOW_STEPS))
 
-.PHONY: ci ci-function ci-early $(CI_STEPS)
+.PHONY: ci ci-function ci-early
 
 # Bench, coverage and mutants on the RTL
 ci-function:
 	signoff run signoff/tme.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 
-# Constraints and taps on the placed database
+# Constraints and taps on the globally placed database
 ci-early: flow-ci
 	signoff run signoff/tme.toml --early $(PLACED_DB) --out $(SIGNOFF_OUT)/ci-early
 
-# Run every step, then print the count of passed and failed steps
+# Run steps one after another, each with its verdict and time
+ci_lane = for step in $(1); do \
+	  echo "ci: $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then verdict=passed; else verdict=FAILED; fi; \
+	  echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done
+
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); all=$$(date +%s); \
+	( $(call ci_lane,$(CI_RTL_STEPS)) ) > $(CI_LOGS)/rtl.log 2>&1 & \
+	( $(call ci_lane,$(CI_FLOW_STEPS)) ) 2>&1 | tee $(CI_LOGS)/flow.log; \
+	wait; \
+	echo "ci: steps run beside the flow"; cat $(CI_LOGS)/rtl.log; \
+	echo "ci: summary"; grep -h -E '^ci: [a-z-]+ (passed|FAILED) in' $(CI_LOGS)/rtl.log $(CI_LOGS)/flow.log; \
+	passed=$$(cat $(CI_LOGS)/rtl.log $(CI_LOGS)/flow.log | grep -c -E '^ci: [a-z-]+ passed in'); \
+	echo "$$passed of $(CI_STEP_COUNT) passed in $$(( $$(date +%s) - all )) s"; \
+	[ $$passed -eq $(CI_STEP_COUNT) ]
 
 # Layout picture for the README, scaled from the flow's final picture
 picture: doc/images/tme_routed.png

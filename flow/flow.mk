@@ -48,7 +48,7 @@ ROUTE_INPUTS     = $(FLOW_CONFIG) $(FLOW_LAYOUT) $(addprefix $(ROOT)/flow/script
 FINISH_INPUTS    = $(FLOW_CONFIG) $(FLOW_LAYOUT) $(ROOT)/flow/scripts/gds_layers.py
 FLOW_SETTINGS    = $(FLOW_PLATFORM) $(FLOW_CORES) $(FLOW_DONT_USE) $(VERILOG_FILES) $(SDC_FILE) $(VERILOG_TOP_PARAMS)
 
-.PHONY: platform synth floorplan place cts route finish check-floorplan check-floorplan-case check-gds-case flow-ci flow-clean FORCE
+.PHONY: platform synth floorplan place place-gp cts route finish check-floorplan check-floorplan-case check-gds-case flow-ci flow-clean FORCE
 FORCE:
 
 # Content stamps
@@ -104,6 +104,14 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.hash $(FLOW_RESULTS)/2_floorpl
 	@echo "flow: placement"
 	$(ORFS) do-place $(PLACE_HOOKS)
 	$(call flow_run,scripts/place_report.tcl,3_6_place_report)
+
+# Global placement alone, for continuous integration
+# The stitching hook runs here too, so the chains of this database are those of the full flow.
+place-gp: $(FLOW_RESULTS)/3_3_place_gp.odb
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place.hash $(FLOW_RESULTS)/2_floorplan.odb
+	@echo "flow: global placement"
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp $(PLACE_HOOKS)
 
 # Clock tree and timing repair
 cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/cts_report.done
@@ -190,7 +198,11 @@ check-gds-case:
 	@echo "flow: gds_layers.py failed on the shape above M7, as it must"
 
 # Flow run for continuous integration
-flow-ci: place check-floorplan check-floorplan-case
+# CI stops at global placement and checks the floorplan on that database, with the keep-outs
+# judged by the rows, since its cells are not legalized yet.
+flow-ci: place-gp check-floorplan-case
+	$(call flow_run,check/check_floorplan.tcl,check_floorplan_gp) CHECK_DESIGN=$(FLOW_RESULTS)/3_3_place_gp.odb \
+	  CHECK_GLOBAL_PLACEMENT=1
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

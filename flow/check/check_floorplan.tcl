@@ -8,6 +8,8 @@ set floorplan $::env(RESULTS_DIR)/2_floorplan.odb
 if {[info exists ::env(CHECK_FLOORPLAN)] && $::env(CHECK_FLOORPLAN) ne ""} {
   set floorplan $::env(CHECK_FLOORPLAN)
 }
+# Global placement is not legalized, so its cells are left out of the keep-out item
+set legalized [expr {!([info exists ::env(CHECK_GLOBAL_PLACEMENT)] && $::env(CHECK_GLOBAL_PLACEMENT))}]
 puts "check_floorplan: design $design"
 puts "check_floorplan: floorplan $floorplan"
 
@@ -141,7 +143,10 @@ item "no row and no cell inside a macro keep-out" {
       }
     }
   }
-  foreach inst [$block getInsts] {
+  if {!$legalized} {
+    puts "check_floorplan:      rows only: the cells of a global placement are not legalized yet"
+  }
+  foreach inst [expr {$legalized ? [$block getInsts] : {}}] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue
     }

@@ -356,7 +356,9 @@ Handshake
 
 A beat is taken at a rising edge with ``wr_valid`` and ``wr_ready`` both high.
 Once ``wr_valid`` is high, ``wr_addr``, ``wr_data`` and ``wr_be`` hold until the
-beat is taken. ``wr_valid`` never depends on ``wr_ready`` in the same cycle.
+beat is taken. While ``wr_valid`` is low they keep the values of the last cycle
+outside core reset, so the 256-bit bus toggles only when a new beat is offered.
+``wr_valid`` never depends on ``wr_ready`` in the same cycle.
 The only exception is ``rst_n``, which drops a beat that has not been taken.
 
 Merging and closing

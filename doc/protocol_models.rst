@@ -335,6 +335,51 @@ S3, two fills in one row
   invalidate of that group with both mask bits set. Without the merged row
   read, the second write clears slot 1 and only slot 0 is invalidated.
 
+Mutants
+-------
+
+Sign-off runs every bench run against mutants of the RTL. The cases below were
+added for mutants that the other runs let through, and each checks a rule of
+the interface or block specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Case
+     - Run
+     - Check
+   * - Every core reset
+     - All runs
+     - ``cmd_ready`` must be high in the first cycle in which ``cfg_phase`` is
+       high after ``rst_n`` is released. The interface keeps only
+       ``cfg_phase`` at its reset level for a cycle after release, and both
+       queues are empty then.
+   * - Empty MAP into another line between two MAPs into one line
+     - ``+test=registers``
+     - With the engine disabled, you queue a MAP of tile 4096, a MAP of count
+       0 from tile 4160 and a MAP of tile 4097 in one context, and then enable
+       the engine. The empty MAP names another line, so the first line closes
+       before the third MAP. Exactly two beats must leave, both at one
+       address, with ``wr_be`` 0x0000_00FF and then 0x0000_FF00. The case runs
+       on each queue in turn.
+   * - R2 full report rate during back-to-back passes
+     - ``+test=reports``
+     - Under full report load a report slot follows each sweep read, so a bank
+       applies about 64 reports while a pass sweeps. The four links of each
+       bank must take at least 32 reports together between the row 0 and the
+       row 63 invalidate of every pass.
+   * - Payload between beats
+     - All runs
+     - Outside core reset, ``wr_addr``, ``wr_data`` and ``wr_be`` must not
+       change in a cycle with ``wr_valid`` low. A mutant with ``push`` stuck
+       at 1 in the load condition of the write-link output register
+       (``tme_builder``) loads that register whenever it is free, so after a
+       MAP of tile 4096 alone it shows the odd address of the empty high beat
+       with ``wr_be`` 0, where the RTL keeps the low beat that was taken. Every
+       beat offered is the same, so the case rests on the interface rule that
+       the payload holds between beats.
+
 What the models leave out
 =========================
 

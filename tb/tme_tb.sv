@@ -16,6 +16,9 @@ module tme_tb;
   localparam int FENCE_BOUND = 32;
   localparam int INVALIDATE_BOUND = 800;
 
+  // Under full report load each bank alternates report slots with sweep reads, about 64 reports a sweep.
+  localparam int SWEEP_REPORTS = 32;
+
   // ports
   logic clk = 0;
   logic rst_n = 0;
@@ -152,6 +155,10 @@ module tme_tb;
   bit [34:0] held_address;
   bit [255:0] held_data;
   bit [31:0] held_enables;
+  bit idle_known = 0;
+  bit [34:0] idle_address;
+  bit [255:0] idle_data;
+  bit [31:0] idle_enables;
 
   typedef struct {
     longint cycle;
@@ -162,6 +169,8 @@ module tme_tb;
   invalidate_record_t invalidate_log [$];
   bit log_invalidates = 0;
   longint invalidates_seen = 0;
+  bit log_reports = 0;
+  longint report_log [LINKS][$];
 
   // reset and clock monitors
   bit powered = 0;
@@ -241,8 +250,13 @@ module tme_tb;
       edges_since_release++;
       if (phase_started && cfg_phase === sampled_last_phase)
         fail("cfg_phase does not toggle every cycle");
-      if (!phase_started && cfg_phase === 1'b1)
+      if (!phase_started && cfg_phase === 1'b1) begin
         phase_started = 1;
+
+        // Only cfg_phase keeps its reset level for a cycle after release, and both queues are empty.
+        if (cmd_ready !== 1'b1)
+          fail("cmd_ready low in the first cycle with cfg_phase high after core reset");
+      end
       if (!phase_started && edges_since_release > 4)
         fail("cfg_phase not toggling four cycles after core reset");
       sampled_last_phase = cfg_phase;
@@ -266,6 +280,16 @@ module tme_tb;
         fail("write beat changed or dropped before it was accepted");
     end
     wait_for_beat = 0;
+
+    // payload between beats
+    if (powered && rst_n && reset_before == 0 && idle_known && wr_valid === 1'b0 &&
+        (wr_addr !== idle_address || wr_data !== idle_data || wr_be !== idle_enables))
+      fail($sformatf("write payload changed with wr_valid low (address 0x%09h to 0x%09h, enables %08h to %08h)",
+                     idle_address, wr_addr, idle_enables, wr_be));
+    idle_known = powered && rst_n;
+    idle_address = wr_addr;
+    idle_data = wr_data;
+    idle_enables = wr_be;
     if (powered && wr_valid === 1'b1) begin
       if (wr_ready) begin
         beat_record_t record;
@@ -309,8 +333,11 @@ module tme_tb;
 
     // reports
     for (int c = 0; c < LINKS; c++) begin
-      if (tex_rpt_valid[c] && tex_rpt_ready[c] === 1'b1 && rst_n && powered)
+      if (tex_rpt_valid[c] && tex_rpt_ready[c] === 1'b1 && rst_n && powered) begin
         links[c].accepted(cycle);
+        if (log_reports)
+          report_log[c].push_back(cycle);
+      end
       else if (tex_rpt_valid[c] && rst_n && powered)
         report_stalls++;
     end
@@ -1314,6 +1341,7 @@ module tme_tb;
     longint row_zero [$];
     longint row_end [$];
     longint longest;
+    int fewest;
     longint row_group;
     int fill_entries [LINKS][$];
     axi_request status;
@@ -1377,6 +1405,9 @@ module tme_tb;
     wait_cycles(200);
     log_invalidates = 1;
     invalidate_log.delete();
+    log_reports = 1;
+    foreach (report_log[c])
+      report_log[c].delete();
     for (int s = 0; s < 4; s++) begin
       send(0, invalidate_command(4, 200 + s, 200 + s, retired(4)));
       send(1, invalidate_command(4, 204 + s, 204 + s, retired(4)));
@@ -1401,6 +1432,26 @@ module tme_tb;
              row_zero.size(), longest, report_stalls - stalls);
     if (longest > 192)
       fail($sformatf("pass swept for %0d cycles under full report load", longest));
+
+    // count the reports each bank took while a pass swept
+    fewest = -1;
+    foreach (row_zero[i])
+      if (i < row_end.size())
+        for (int b = 0; b < 4; b++) begin
+          int taken;
+          taken = 0;
+          for (int c = b; c < LINKS; c += 4)
+            foreach (report_log[c][k])
+              if (report_log[c][k] >= row_zero[i] && report_log[c][k] <= row_end[i])
+                taken++;
+          if (fewest < 0 || taken < fewest)
+            fewest = taken;
+        end
+    $display("[%0d] fewest reports taken by one bank during a sweep: %0d", cycle, fewest);
+    if (fewest < SWEEP_REPORTS)
+      fail($sformatf("a bank took %0d reports during a sweep under full report load, expected at least %0d",
+                     fewest, SWEEP_REPORTS));
+    log_reports = 0;
     if (report_stalls == stalls)
       fail("report queues never filled");
     for (int s = 0; s < 8; s++)
@@ -1827,6 +1878,32 @@ module tme_tb;
     send(1, fence_command(11, retired(11)));
     drain(2000, "merging commands");
     reg_write(REG_PT_BASE + 4 * 13, base_of(13));
+    case_end();
+
+    // The empty MAP names another line, so it closes the line that the next MAP would join.
+    case_begin("empty MAP into another line between two MAPs into one line");
+    for (int queue = 0; queue < 2; queue++) begin
+      int context_id;
+      int mark;
+      context_id = 6 + queue;
+      reg_write(REG_CONTROL, 3'b110);
+      mark = beat_log.size();
+      send(queue, map_command(context_id, 4096, 1));
+      send(queue, map_command(context_id, 4096 + 64, 0));
+      send(queue, map_command(context_id, 4097, 1));
+      send(queue, fence_command(context_id, retired(context_id)));
+      wait_sent();
+      reg_write(REG_CONTROL, 3'b111);
+      wait_issued_fences(queue, 2000, "empty MAP between MAPs");
+      if (beat_log.size() - mark != 2)
+        fail($sformatf("queue %0d: MAPs around an empty MAP sent %0d beats, expected 2", queue,
+                       beat_log.size() - mark));
+      else if (beat_log[mark].address != beat_log[mark + 1].address || beat_log[mark].enables != 32'h0000_00FF ||
+               beat_log[mark + 1].enables != 32'h0000_FF00)
+        fail($sformatf("queue %0d: beats at 0x%09h and 0x%09h with enables %08h and %08h", queue,
+                       beat_log[mark].address, beat_log[mark + 1].address, beat_log[mark].enables,
+                       beat_log[mark + 1].enables));
+    end
     case_end();
 
     case_begin("INVALIDATE with an empty range");

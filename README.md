@@ -73,7 +73,7 @@ to meet the 20 minute aim.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants under sign-off, the flow through placement, the floorplan check, early sign-off on the placed database, the four-state simulation and the project checks on their bad inputs |
+| `make ci` | the test command: bench, coverage and mutants under sign-off and the four-state simulation, beside the flow through global placement, the floorplan check and early sign-off on that database, and the project checks on their bad inputs; each step prints its verdict and time |
 | `make bench` | the testbench alone (Verilator), eight runs |
 | `make model` | the two Murphi models (needs the Debian package `rumur`, which the target installs) |
 | `make platform synth floorplan place cts route finish` | the seven-layer platform and the flow stages to GDS, each rerun when the content of its inputs changes |

@@ -23,7 +23,8 @@ ECO_INPUTS = $(FLOW_CONFIG) $(FLOW_LAYOUT) \
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_STAMPS)/eco_report.done
 
 # Content stamp, as for the flow's stages
-$(ECO_STAMPS)/eco.hash: FORCE
+# The base block's final files are among the hashed inputs, so they are made first.
+$(ECO_STAMPS)/eco.hash: FORCE $(ECO_BASE)/6_final.gds
 	@mkdir -p $(@D)
 	@set -o pipefail; sha256sum $(ECO_INPUTS) | sed 's| .*/| |' > $(@:.hash=.inputs)
 	@echo '$(FLOW_SETTINGS) $(ECO_CORES)' >> $(@:.hash=.inputs)

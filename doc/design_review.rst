@@ -7,8 +7,10 @@ and again after it changed. Each row gives a failing case that the review
 showed, its severity, the fix now in the plan, and the testbench run (by its
 ``+test`` plusarg), model run or flow check that exercises it.
 
-The testbench passes all eight runs at commit 4b8b093 under
-``signoff run signoff/tme.toml --only lock,design,bench``.
+At the release commit 6df9f6f the testbench passes all eight runs in the bench
+check of the release run (run record "Release run of 6df9f6f"), and at the
+same commit ``make model`` passes its three models and ``make model-faults``
+sees each of its six fault variants fail as expected.
 
 First review
 ============
@@ -98,12 +100,11 @@ First review
      - serious
      - The ``cfg_clk`` flops form a segment in the middle of one chain, with a
        lockup latch on each side.
-     - Not a testbench case. The targets check (``make check-targets``)
-       traces every chain and finds each scan port on a ``clk`` register
-       and the 592 ``cfg_clk`` flops between two lockup latches. The sign-off
-       clocks check in ``func`` still fails on port skew at TT and FF, on
-       ``clk`` registers of the south strip, not on a ``cfg_clk`` register
-       (runs/first_signoff.rst).
+     - Not a testbench case. In the release run the targets check
+       (``make signoff-targets``) traces every chain and finds each scan port
+       on a ``clk`` register and the 592 ``cfg_clk`` flops in one segment
+       between two lockup latches, and the sign-off clocks check passes port
+       skew at every corner (23.6 ps worst against 58.8 ps).
    * - R9
      - The core budget left out the clock-path derate across the die, and the
        SRAM figure rests on a typical-only view while the cells are 1.40 to
@@ -111,8 +112,9 @@ First review
      - minor
      - A budget of 1,053 ps of nominal delay across the die, about 70 ps of
        extra slack on SRAM paths, and every SRAM figure marked as an estimate.
-     - Derived in the block specification, Sizes and margins, and the slack
-       at SS in the run records (placement only so far).
+     - Derived in the block specification, Sizes and margins. The release
+       run reads setup +46.8 ps at func SS with the 10% SRAM derate, the worst
+       path ending at an SRAM write-data pin.
    * - R10
      - Short or unaligned MAP batches fall to two PTEs a cycle when every line
        drains two beats, and a single-port command queue moves at most half a
@@ -175,7 +177,7 @@ Second review
        ``make check-floorplan`` checks them (item "supply pins only at the
        ends of M7 straps on the north and south edges"). Fed there only,
        the first sign-off run read 3.28% on VDD and 4.15% on VSS against
-       3% (runs/first_signoff.rst). The grid of ``flow/scripts/pdn.tcl``
-       was sized from that result (runs/ir_grid.rst), and the sign-off of the
-       ECO block of the clean checkout 245605b reads 2.31% on VDD and 2.23%
-       on VSS (runs/eco_signoff_245605b.rst).
+       3% (run record "First whole sign-off run"). The grid of ``flow/scripts/pdn.tcl``
+       was sized from that result (run record "Power grid for static
+       drop within 2.7%"), and the release run reads 2.31% on VDD and 2.23% on
+       VSS.

@@ -100,16 +100,14 @@ In shift mode ``cfg_clk`` follows ``clk``, so one 10 ns scan clock shifts all
 eight chains.
 
 The measured insertion delays are below. They come from the flat timing that
-``make views`` runs on the routed block of the "First whole sign-off run" (flow
-of commit 41947e5), with the block's own extracted parasitics, and the views
-were built from the working tree on top of commit 3462e35 (run record "Timing
-models against the flat block"). Each figure is the middle of a register's
-early and late arrival, counted from the clock edge at the driver of the
-``clk`` pin. The SRAMs are not counted, and because their clock pins hang on
-the register tree and their views are typical only, any figure at an SRAM is
-an estimate.
+``make views`` runs on the ECO block of the release run (run record "Release
+1.0", commit 6df9f6f), with the block's own extracted parasitics. Each figure
+is the middle of a register's early and late arrival, counted from the clock
+edge at the driver of the ``clk`` pin. The SRAMs are not counted, and because
+their clock pins hang on the register tree and their views are typical only,
+any figure at an SRAM is an estimate.
 
-.. list-table:: Insertion delay in ``func`` (ps), make views on the base routed block
+.. list-table:: Insertion delay in ``func`` (ps), make views on the ECO block
    :header-rows: 1
 
    * - Corner
@@ -119,27 +117,29 @@ an estimate.
      - ``cfg_clk`` earliest to latest
      - ``clk`` pin, early to late
    * - SS
-     - 298.7
-     - 245.9 to 357.5
-     - 373.9
-     - 368.8 to 381.9
-     - 61.8 to 71.6
+     - 264.8
+     - 234.7 to 323.5
+     - 334.7
+     - 329.2 to 342.9
+     - 23.3 to 27.5
    * - TT
-     - 224.9
-     - 181.4 to 286.2
-     - 282.0
-     - 277.6 to 291.0
-     - 39.3 to 45.3
+     - 203.8
+     - 179.7 to 256.0
+     - 257.7
+     - 252.9 to 266.2
+     - 15.2 to 17.8
    * - FF
-     - 187.1
-     - 147.8 to 253.0
-     - 234.4
-     - 230.2 to 244.9
-     - 27.1 to 31.2
+     - 172.2
+     - 149.9 to 222.2
+     - 217.7
+     - 213.0 to 227.1
+     - 10.8 to 12.6
 
-The last column is the delay of the ``BUFx2_ASAP7_75t_R`` that the block was
-timed with on ``clk``, which is part of every other figure. The latest core
-register at SS lies 7.5 ps beyond the 350 ps target, which is still open.
+The last column is the delay of the ``BUFx2_ASAP7_75t_R`` that the block is
+timed with on ``clk``, which is part of every other figure. Every core register
+lies within the 350 ps target at SS and every ``cfg_clk`` register within
+420 ps.
+
 
 Port budgets
 ============
@@ -383,18 +383,15 @@ of ``cfg_clk``, and you time the AXI4-Lite ports as multicycle paths of two on
 ``clk``, as the integration SDC does.
 
 A model keeps one clock-to-output delay, the late one, so the hold slack of an
-output read from a model is optimistic, by 31 to 104 ps in these models.
-Time output hold at the partition on the flat netlist with the SPEF, or leave
-that margin. The SRAM arcs inside a model rest on typical-only views, so any
+output read from a model is optimistic, by 28.5 to 103.7 ps in these models.
+You must time output hold at the partition on the flat netlist with the SPEF,
+or leave that margin. The view check fails on it in every model, and the item
+stays open. The SRAM arcs inside a model rest on typical-only views, so any
 path through an SRAM is an estimate.
 
 Against the flat block, the setup slack and the input hold slack of every
-interface agree within 3.5 ps in each mode and corner, with one exception by
-design. The flat timing gives the ``cfg_*`` budgets a common-path credit from
-the reference register up to the divider's gate (39 ps at SS, 28 ps at TT and
-23 ps at FF), which a top that launches from its own registers cannot take, and
-the models do not give it. The comparison is recorded in the run record "Timing
-models against the flat block".
+interface agree within 2 ps in each mode and corner. The comparison of the
+release run is in the run record "Release run of 6df9f6f".
 
 Technology-derivation script
 ----------------------------
@@ -411,15 +408,11 @@ apply to the GDS.
 Status
 ======
 
-The block is not signed off yet. Results, and the targets that are still
-open, are listed in the README. These points concern integration:
+The block is signed off (SIGNOFF PASS in the release run of commit 6df9f6f).
+These points concern integration:
 
-* The views in ``views/`` and the builds of ``make views`` come from the ECO
-  block of the clean checkout 245605b. The insertion-delay table above was
-  measured on the first-pass block and has not been written again from the
-  ECO block; ``make views`` prints the new figures (SS ``clk`` flat timing of
-  the views run is in its log).
-* Sign-off of the ECO block finds no hold, setup, slew, clock-slew or
-  port-skew miss in either mode (run record "Whole sign-off of the ECO block
-  of the clean checkout 245605b").
+* The views in ``views/`` are those that the release run built from its ECO
+  block, and sign-off found them equal to the built ones.
+* Output hold read from the timing models is optimistic, as described under
+  Timing models.
 * The SRAM views are typical only, so SRAM timing and power are estimates.

@@ -2,34 +2,72 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``tme`` is not made. It follows the first whole sign-off run
-of a clean checkout that ends the hold and slew ECO (``make signoff``), and
-then ``signoff run signoff/tme.toml --release`` on the same build.
+Release 1.0 of ``tme`` is commit 6df9f6f. From a clean checkout of that commit
+with an empty build folder, one ``make signoff SIGNOFF_FLAGS=--record`` built
+every stage to GDS, the ECO on the routed block and the views, and gave
+SIGNOFF PASS (29 passed) in both modes. ``signoff run signoff/tme.toml
+--release`` on the same build then gave SIGNOFF PASS (30 passed). The run is
+recorded in the run record "Release run of 6df9f6f". Later commits add records
+and documents only.
 
-State
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Setup, worst of both modes and three corners
+     - +46.8 ps (func, SS)
+   * - Hold, worst
+     - +6.1 ps (FF, both modes)
+   * - Clock slew, port skew
+     - 43.9 ps at TT; 23.6 ps worst port skew against 58.8 ps
+   * - Static IR drop
+     - 2.31% on VDD, 2.23% on VSS
+   * - Power at TT, workload run
+     - 57.24 mW, 44.36 mW of it in the SRAMs
+   * - DRC, LVS, router
+     - 0 markers beyond stock classes, pass, 0 violations
+   * - Placed cells, cell area
+     - 57,741, 8,996.5 um2
+   * - Insertion delay at SS
+     - ``clk`` 332.8 ps, ``cfg_clk`` 352.4 ps at the latest register
+   * - Scan
+     - eight chains of 1,399 to 1,400 flops, each shifted through
+   * - Mutants, coverage
+     - 30 of 30 (20 of 20 in control logic), 100% of lines, 98.3% of branches
+
+Views
 =====
 
-- The last clean checkout (run record "Clean checkout of 245605b") reached
-  GDS with no router violation and no global-route overflow. Its ECO passed
-  at the second attempt, and sign-off of the ECO block passed every check in
-  both modes except pending rows that were no longer needed, the views
-  committed from the older block, and the record (run record "Whole sign-off
-  of the ECO block of the clean checkout 245605b").
-- No release run (``--release``) has been made, so no commit is signed.
-
-Views it will ship
-==================
-
 ``make views`` builds them from the ECO's database: the routed GDS, the
-abstract LEF, Liberty models for ``func`` and ``shift`` at SS, TT and FF
-(each written in a session of its own), the final netlist, a SPEF for each
-corner and an integration SDC for each mode and corner. The abstract LEF and
-the six models are committed under ``views/``, built from the ECO block of the
-clean checkout 245605b, and sign-off's ``rebuilt`` check compares them with
-the ones just built.
+abstract LEF, Liberty models for ``func`` and ``shift`` at SS, TT and FF (each
+written in a session of its own), the final netlist, a SPEF for each corner
+and an integration SDC for each mode and corner. The abstract LEF and the six
+models are committed under ``views/``. In the release run they were equal to
+the ones built (sign-off ``rebuilt``, 7 of 7), and the abstract check passed.
+How you use them is described in the Narbonne-TME integration notes.
 
 Open items
 ==========
 
-Every open item is in ``signoff/pending`` with its best figure and cause, and
-the README's targets table names the run and commit of each figure.
+- Output hold read from the timing models is 28.5 to 103.7 ps optimistic,
+  because ``write_timing_model`` keeps the late clock-to-output delay only. The
+  view check fails on it in every model (``signoff/pending``,
+  view_output_hold). Time output hold at the partition on the flat netlist
+  with the SPEF. An early model of each corner would close it and is not
+  built.
+- The ECO destroys and reroutes every signal wire. With the untouched wires
+  kept, the router ended its first pass with 2,269,378 violations, and the
+  cause has not been found.
+- The scan order by clock leaf makes the scan hop wire 3.3 times that of the
+  stitched order.
+- The ECO session loads both corners at once, which makes its hold figure on
+  ``cfg_clk`` pessimistic at FF (-19.5 ps on 21 endpoints with ``scan_en``
+  free, which no sign-off mode sees).
+- About 3,900 buffers for hold (3,606 at the clock tree and the ECO's 287 for
+  hold and slew) come from a routed ``clk`` spread of 89 ps at SS.
+- The SRAM views are typical only, so SRAM timing, power and drop are
+  estimates.

@@ -131,3 +131,13 @@ those figures are estimates.
      - 0
      - 8,996.5 cells
      - 57,741
+   * - release_1_0.rst (make signoff and --release from a clean checkout)
+     - 6df9f6f
+     - sign-off of the ECO's GDS, release 1.0
+     - +46.8 (func SS)
+     - 0
+     - +6.1 (FF), +33.1 (SS); 3,606 hold buffers at the tree, 287 ECO buffers
+     - 0 at global route (the ECO's incremental route leaves its last overflow to the router; router 0)
+     - 0
+     - 8,996.5 cells
+     - 57,741

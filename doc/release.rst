@@ -7,8 +7,10 @@ with an empty build folder, one ``make signoff SIGNOFF_FLAGS=--record`` built
 every stage to GDS, the ECO on the routed block and the views, and gave
 SIGNOFF PASS (29 passed) in both modes. ``signoff run signoff/tme.toml
 --release`` on the same build then gave SIGNOFF PASS (30 passed). The run is
-recorded in the run record "Release run of 6df9f6f". Later commits add records
-and documents only.
+recorded in the run record "Release run of 6df9f6f". Commits after 6df9f6f
+touch only ``runs/``, ``doc/`` and the README, except ``signoff/pending``: the
+row of the starting-utilization item left it because the item passed in the
+release run, and the row of the model output hold took that run's figure.
 
 Results
 =======

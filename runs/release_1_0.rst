@@ -20,6 +20,51 @@ clone.
 Flow and ECO
 ============
 
+Wall time by stage, from the make's start at 19:54:30 to the time of each
+stage's last result file (the stage reports that follow a stage count into the
+next one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Wall time
+   * - platform and synthesis
+     - 19:56:51
+     - 2 min 21 s
+   * - floorplan
+     - 19:58:47
+     - 1 min 56 s
+   * - placement
+     - 20:06:05
+     - 7 min 18 s
+   * - clock tree
+     - 20:14:21
+     - 8 min 16 s
+   * - global route
+     - 20:36:51
+     - 22 min 30 s
+   * - detailed route and fill
+     - 21:22:07
+     - 45 min 16 s
+   * - final database and GDS
+     - 21:24:38
+     - 2 min 31 s
+   * - ECO, its GDS and reports
+     - 22:28:35
+     - 63 min 57 s
+   * - views (extraction, 6 flat timings, 6 models, abstract)
+     - 23:02:29
+     - 33 min 54 s
+   * - sign-off command (``--record``)
+     - 23:29:56
+     - 27 min 27 s
+   * - project checks
+     - 23:47:10
+     - 17 min 14 s
+
+
 The figures are those of the clean checkout of 245605b to the last digit, and
 so are the views (the committed models and abstract are equal to the built ones,
 sign-off ``rebuilt`` 7 of 7). Global route ended with overflow 0 and detailed
@@ -36,6 +81,40 @@ route the flow report read setup +0.7 ps and hold +5.1 ps at SS, and setup
    eco: after  en0  fast hold WNS     6.1 ps  TNS       0.0 ps     0 endpoints
    eco: after  free fast hold WNS   -19.5 ps  TNS    -289.0 ps    21 endpoints
    eco: after  setup WNS slow   46.8 ps  TNS      0.0 ps
+
+.. list-table:: Before (clean checkout of 245605b with the ECO of cd11c98) and after (this run)
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - hold buffers at the clock tree
+     - 3,606
+     - 3,606
+   * - ECO cells added, swapped to SLVT
+     - 287, 30
+     - 287, 30
+   * - setup at func SS, sign-off (ps)
+     - +46.8
+     - +46.8
+   * - hold at FF, sign-off (ps)
+     - +6.1
+     - +6.1
+   * - static drop VDD / VSS
+     - 2.31% / 2.23%
+     - 2.31% / 2.23%
+   * - power (mW)
+     - 57.24
+     - 57.24
+   * - starting utilization item
+     - not run (wrong folder)
+     - 52.0%, pass
+   * - view check
+     - pass (output hold shown, not judged)
+     - fails on output hold alone
+   * - mutants caught
+     - 29 of 30, 17 of 20 in control logic
+     - 30 of 30, 20 of 20
 
 Sign-off
 ========

@@ -60,7 +60,10 @@ doc/images/tme_routed.png: $(BUILD)/flow/reports/asap7/tme/eco/6_final.png
 
 # Full sign-off from a clean checkout: every stage to GDS, the ECO on the routed block, the
 # hand-off views, the sign-off command, then the project's own checks on the final layout
+# The views are made once the ECO has ended, since they name its files without a rule, and
+# their sessions run side by side on one thread each.
 FINAL_DIR     := $(BUILD)/flow/results/asap7/tme/eco
+VIEWS_JOBS    := 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-run signoff-four-state signoff-scan-shift signoff-targets check-views check-views-case \
   layout-bad-inputs
@@ -79,7 +82,8 @@ signoff-scan-shift: eco
 signoff-targets: eco
 	$(MAKE) --no-print-directory check-targets CHECKS_RESULTS=$(FINAL_DIR) CHECKS_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb
 
-signoff: eco views
+signoff: eco
+	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) views
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \

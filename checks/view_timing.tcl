@@ -12,6 +12,8 @@ proc setting {name} {
 }
 
 set model [setting VIEW_MODEL]
+set early_model [setting VIEW_EARLY_MODEL]
+set reading [setting VIEW_READ]
 set netlist [setting VIEW_NETLIST]
 set sdc [setting VIEW_SDC]
 set flat [setting VIEW_FLAT]
@@ -19,7 +21,7 @@ set platform [setting VIEW_PLATFORM]
 set corner [setting VIEW_CORNER]
 set work [setting VIEW_WORK]
 set tolerance 5.0
-foreach file [list $model $netlist $sdc $flat] {
+foreach file [list $model $early_model $netlist $sdc $flat] {
   if {![file exists $file]} {
     puts "view_timing: $file not found"
     puts "CHECK view_timing FAIL no_input"
@@ -71,11 +73,33 @@ puts $output "  tme u_tme ([join $connections {, }]);"
 puts $output "endmodule"
 close $output
 
-# Read the model and the port drivers of its corner
-puts "view_timing: reading $model"
+# Read the models and the port drivers of their corner
+# The late model serves setup and the early one hold, read as the integration notes say.
+# A plain read of both, as a corner's list of libraries does, is kept for the bad cases.
 set tag [string toupper $corner]
 read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
-read_liberty $model
+switch $reading {
+  pair {
+    puts "view_timing: reading $model with -max and $early_model with -min"
+    read_liberty -max $model
+    read_liberty -min $early_model
+  }
+  plain {
+    puts "view_timing: reading $model, then $early_model, plainly"
+    read_liberty $model
+    read_liberty $early_model
+  }
+  plain_reversed {
+    puts "view_timing: reading $early_model, then $model, plainly"
+    read_liberty $early_model
+    read_liberty $model
+  }
+  default {
+    puts "view_timing: unknown reading $reading"
+    puts "CHECK view_timing FAIL no_input"
+    exit 1
+  }
+}
 read_verilog $top
 link_design tme_model_top
 
@@ -100,15 +124,21 @@ foreach prefix {cmd wr tex cfg scan} {
       set check [expr {$side eq "max" ? "setup" : "hold"}]
       lassign [worst_path $side $direction $ports] slack pin
       lassign [dict get $reference "$prefix $direction $check"] flat_slack bare_slack flat_pin
-      if {$slack eq "none" || $bare_slack eq "none"} {
+
+      # Choose the flat figure
+      # Inputs take the figure without the common-path credit, which a top launching from its
+      # own registers cannot take. Output hold takes the figure with it: there the credit falls
+      # between the launching register and the reference register, and it brings the reference
+      # back to its early arrival, which the integration SDC states. Without it OpenSTA
+      # captures cfg_clk at the gate's late source latency.
+      set against [expr {$direction eq "output" && $check eq "hold" ? $flat_slack : $bare_slack}]
+      if {$slack eq "none" || $against eq "none"} {
         set difference -
-        set verdict [expr {$slack eq $bare_slack ? "PASS" : "FAIL"}]
+        set verdict [expr {$slack eq $against ? "PASS" : "FAIL"}]
       } else {
-        set difference [format %+.2f [expr {$slack - $bare_slack}]]
+        set difference [format %+.2f [expr {$slack - $against}]]
         set verdict [expr {abs($difference) <= $tolerance ? "PASS" : "FAIL"}]
       }
-      # Output hold is judged like the rest. A model that keeps only the late clock-to-output
-      # delay reads it optimistic and fails here.
       if {$verdict eq "FAIL"} {
         incr failed
       }

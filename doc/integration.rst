@@ -342,10 +342,14 @@ built.
      - ``lef/tme.lef``, ``views/tme.lef``
      - Outline, the 1,534 signal pins, the M7 strap ends as supply pins, and
        obstructions over the whole block on M1 to M7.
-   * - Liberty
+   * - Liberty, late
      - ``lib/tme_MODE_CORNER.lib``, ``views/``
      - Timing models for ``func`` and ``shift`` at SS, TT and FF (library
-       ``tme_func_ss`` and so on).
+       ``tme_func_ss`` and so on), read with ``-max``.
+   * - Liberty, early
+     - ``early/tme_MODE_CORNER_early.lib``, ``views/early/``
+     - The early model of each late one (library ``tme_func_ss_early`` and so
+       on), read with ``-min``.
    * - Netlist
      - ``verilog/tme.v``
      - The final Verilog netlist with the scan chains stitched.
@@ -382,16 +386,42 @@ models, since a model arc can only refer to a clock pin. Their arcs are those
 of ``cfg_clk``, and you time the AXI4-Lite ports as multicycle paths of two on
 ``clk``, as the integration SDC does.
 
-A model keeps one clock-to-output delay, the late one, so the hold slack of an
-output read from a model is optimistic, by 28.5 to 103.7 ps in these models.
-You must time output hold at the partition on the flat netlist with the SPEF,
-or leave that margin. The view check fails on it in every model, and the item
-stays open. The SRAM arcs inside a model rest on typical-only views, so any
-path through an SRAM is an estimate.
+Each mode and corner has a pair of models. The late model serves setup and the
+early model serves hold, so you must read the pair with ``-max`` and ``-min``
+into the corner that you time it at, for example at SS in ``func``::
 
-Against the flat block, the setup slack and the input hold slack of every
-interface agree within 2 ps in each mode and corner. The comparison of the
-release run is in the run record "Release run of 6df9f6f".
+    read_liberty -corner ss -max views/tme_func_ss.lib
+    read_liberty -corner ss -min views/early/tme_func_ss_early.lib
+
+With one corner defined, leave out ``-corner``. Never read the pair plainly,
+and never list the early model in a corner's list of libraries. A plain
+``read_liberty`` of both files serves minimum and maximum delays from the file
+read last, without a warning. With the early model last, output setup is
+timed with the early delays and reads about 30 to 40 ps optimistic. With the
+late model last, the early model is dropped and output hold reads 28 to 104 ps
+optimistic. The early models therefore sit in ``views/early/``, where no
+pattern such as ``views/*_ss.lib`` finds them.
+
+``write_timing_model`` keeps one clock-to-output delay for each output, the
+latest. The model session therefore writes the late model first, then reads
+the early delays back into every slot of the SDF and writes the model again,
+and the early model is the late one with each clock-to-output arc taken from
+that second model. Its setup and hold constraints are those of the late model,
+because OpenSTA times an input's hold from the library read with ``-min``.
+
+The SRAM arcs inside a model rest on typical-only views, so any path through
+an SRAM is an estimate.
+
+The view check reads each pair as shown above, under the integration SDC of
+its mode and corner, and compares the worst setup, input hold and output hold
+slack of every interface with the flat block. Inputs are compared with the
+flat figure without the common-path credit, which a top that launches from its
+own registers cannot take. Output hold is compared with the figure with the
+credit, which puts the reference register at its early arrival, as the
+integration SDC states. In the run record "Timing models with early
+clock-to-output", every pair agreed with the flat block within 1.3 ps in
+setup, 1.8 ps in input hold and 0.7 ps in output hold, in each mode and
+corner.
 
 Technology-derivation script
 ----------------------------
@@ -413,6 +443,6 @@ These points concern integration:
 
 * The views in ``views/`` are those that the release run built from its ECO
   block, and sign-off found them equal to the built ones.
-* Output hold read from the timing models is optimistic, as described under
-  Timing models.
+* Read each pair of timing models with ``-max`` and ``-min``, as described
+  under Timing models.
 * The SRAM views are typical only, so SRAM timing and power are estimates.

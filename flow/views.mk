@@ -56,20 +56,24 @@ $(VIEWS_DIR)/timing/$(1)_$(2).flat.tsv $(VIEWS_DIR)/sdc/tme_$(1)_$(2).sdc &: $(V
 	  || { tail -5 $(VIEWS_DIR)/timing/$(1)_$(2).flat.log; exit 1; }
 	@grep '^views: ' $(VIEWS_DIR)/timing/$(1)_$(2).flat.log
 
-$(VIEWS_DIR)/lib/tme_$(1)_$(2).lib: $(VIEWS_DIR)/timing/$(1)_$(2).flat.tsv $(VIEWS_ODB) $(VIEWS_DIR)/spef/tme_$(2).spef \
-    $(VIEWS_SDC_$(1)) flow/scripts/views_model.tcl $(VIEWS_SCRIPTS) $(VIEWS_SEQUENTIAL)
-	@mkdir -p $(VIEWS_DIR)/lib $(VIEWS_DIR)/work
-	@echo "views: timing model of $(1) at $(2)"
+$(VIEWS_DIR)/lib/tme_$(1)_$(2).lib $(VIEWS_DIR)/early/tme_$(1)_$(2)_early.lib &: $(VIEWS_DIR)/timing/$(1)_$(2).flat.tsv \
+    $(VIEWS_ODB) $(VIEWS_DIR)/spef/tme_$(2).spef $(VIEWS_SDC_$(1)) flow/scripts/views_model.tcl $(VIEWS_SCRIPTS) $(VIEWS_SEQUENTIAL)
+	@mkdir -p $(VIEWS_DIR)/lib $(VIEWS_DIR)/early $(VIEWS_DIR)/work
+	@echo "views: timing models of $(1) at $(2)"
 	$(views_env) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SPEF=$(VIEWS_DIR)/spef/tme_$(2).spef VIEWS_SDC='$(VIEWS_SDC_$(1))' \
-	  VIEWS_FLAT_TABLE=$(VIEWS_DIR)/timing/$(1)_$(2).flat.tsv VIEWS_MODEL=$$@ VIEWS_WORK=$(VIEWS_DIR)/work \
+	  VIEWS_FLAT_TABLE=$(VIEWS_DIR)/timing/$(1)_$(2).flat.tsv VIEWS_MODEL=$(VIEWS_DIR)/lib/tme_$(1)_$(2).lib \
+	  VIEWS_EARLY_MODEL=$(VIEWS_DIR)/early/tme_$(1)_$(2)_early.lib VIEWS_WORK=$(VIEWS_DIR)/work \
 	  $(VIEWS_OPENROAD) flow/scripts/views_model.tcl > $(VIEWS_DIR)/work/$(1)_$(2).model.log 2>&1 \
 	  || { tail -5 $(VIEWS_DIR)/work/$(1)_$(2).model.log; exit 1; }
 	@grep '^views: ' $(VIEWS_DIR)/work/$(1)_$(2).model.log
-	@rm -f $(VIEWS_DIR)/work/tme_$(1)_$(2).sdf $(VIEWS_DIR)/work/tme_$(1)_$(2)_derated.sdf
+	@rm -f $(VIEWS_DIR)/work/tme_$(1)_$(2).sdf $(VIEWS_DIR)/work/tme_$(1)_$(2)_derated.sdf $(VIEWS_DIR)/work/tme_$(1)_$(2)_early.sdf
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_timing,$(mode),$(corner)))))
 
+# The early models sit in a folder of their own, where no pattern of a corner's list of
+# libraries finds them beside the late ones.
 VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/tme_$(mode)_$(corner).lib))
+VIEWS_EARLY_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/early/tme_$(mode)_$(corner)_early.lib))
 VIEWS_CONSTRAINTS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sdc/tme_$(mode)_$(corner).sdc))
 
 # Abstract
@@ -89,7 +93,7 @@ $(VIEWS_DIR)/verilog/tme.v: $(VIEWS_NETLIST)
 	cp $< $@
 
 VIEWS_ALL := $(VIEWS_DIR)/gds/tme.gds $(VIEWS_DIR)/lef/tme.lef $(VIEWS_DIR)/verilog/tme.v $(VIEWS_SPEF) \
-  $(VIEWS_CONSTRAINTS) $(VIEWS_MODELS)
+  $(VIEWS_CONSTRAINTS) $(VIEWS_MODELS) $(VIEWS_EARLY_MODELS)
 
 .PHONY: views views-commit check-views check-views-case check-views-abstract check-views-timing
 .PHONY: check-views-abstract-case check-views-timing-case
@@ -98,9 +102,10 @@ views: $(VIEWS_ALL)
 	@echo "views: $(VIEWS_VARIANT) block in $(VIEWS_DIR)"
 
 # Copy the abstract and the timing models into the repository
-views-commit: $(VIEWS_DIR)/lef/tme.lef $(VIEWS_MODELS)
-	@mkdir -p $(VIEWS_COMMIT)
-	cp $^ $(VIEWS_COMMIT)/
+views-commit: $(VIEWS_DIR)/lef/tme.lef $(VIEWS_MODELS) $(VIEWS_EARLY_MODELS)
+	@mkdir -p $(VIEWS_COMMIT)/early
+	cp $(VIEWS_DIR)/lef/tme.lef $(VIEWS_MODELS) $(VIEWS_COMMIT)/
+	cp $(VIEWS_EARLY_MODELS) $(VIEWS_COMMIT)/early/
 
 # View checks
 VIEWS_CHECK_WORK := $(VIEWS_DIR)/check
@@ -114,21 +119,23 @@ check-views-abstract: $(VIEWS_DIR)/lef/tme.lef
 	  | grep --line-buffered -E '^(view_abstract:|CHECK )'; \
 	  grep -q '^CHECK view_abstract PASS' $(VIEWS_CHECK_WORK)/abstract.log
 
-# Run one model against its flat timing: mode, corner, model file, log name
-view_timing_run = VIEW_MODEL=$(3) VIEW_NETLIST=$(VIEWS_NETLIST) VIEW_SDC=$(VIEWS_DIR)/sdc/tme_$(1)_$(2).sdc \
-  VIEW_FLAT=$(VIEWS_DIR)/timing/$(1)_$(2).flat.tsv VIEW_PLATFORM=$(FLOW_PLATFORM) VIEW_CORNER=$(2) \
-  VIEW_WORK=$(VIEWS_CHECK_WORK) timeout 600 sta -no_splash -exit checks/view_timing.tcl > $(VIEWS_CHECK_WORK)/$(4).log 2>&1
+# Run one pair of models against its flat timing: mode, corner, late model, early model, how
+# the pair is read (pair: -max and -min as the integration notes say), log name
+view_timing_run = VIEW_MODEL=$(3) VIEW_EARLY_MODEL=$(4) VIEW_READ=$(5) VIEW_NETLIST=$(VIEWS_NETLIST) \
+  VIEW_SDC=$(VIEWS_DIR)/sdc/tme_$(1)_$(2).sdc VIEW_FLAT=$(VIEWS_DIR)/timing/$(1)_$(2).flat.tsv \
+  VIEW_PLATFORM=$(FLOW_PLATFORM) VIEW_CORNER=$(2) VIEW_WORK=$(VIEWS_CHECK_WORK) \
+  timeout 600 sta -no_splash -exit checks/view_timing.tcl > $(VIEWS_CHECK_WORK)/$(6).log 2>&1
 
-check-views-timing: $(VIEWS_MODELS) $(VIEWS_CONSTRAINTS)
+check-views-timing: $(VIEWS_MODELS) $(VIEWS_EARLY_MODELS) $(VIEWS_CONSTRAINTS)
 	@mkdir -p $(VIEWS_CHECK_WORK)
 	@failed=0; \
 	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	  echo "view_timing: tme_$${mode}_$${corner}"; \
-	  $(call view_timing_run,$${mode},$${corner},$(VIEWS_DIR)/lib/tme_$${mode}_$${corner}.lib,timing_$${mode}_$${corner}); \
+	  $(call view_timing_run,$${mode},$${corner},$(VIEWS_DIR)/lib/tme_$${mode}_$${corner}.lib,$(VIEWS_DIR)/early/tme_$${mode}_$${corner}_early.lib,pair,timing_$${mode}_$${corner}); \
 	  grep -E '^(view_timing: (PASS|FAIL)|CHECK )' $(VIEWS_CHECK_WORK)/timing_$${mode}_$${corner}.log; \
 	  grep -q '^CHECK view_timing PASS' $(VIEWS_CHECK_WORK)/timing_$${mode}_$${corner}.log || failed=$$((failed + 1)); \
 	done; done; \
-	echo "view_timing: $$failed of 6 models failed"; [ $$failed -eq 0 ]
+	echo "view_timing: $$failed of 6 pairs failed"; [ $$failed -eq 0 ]
 
 # Bad inputs
 # Each must make its check fail, for the reason named.
@@ -150,20 +157,31 @@ check-views-abstract-case: $(VIEWS_DIR)/lef/tme.lef
 	@grep '^CHECK view_abstract FAIL' $(VIEWS_CHECK_WORK)/abstract_bad.log
 	@echo "views: view_abstract failed on the bad abstract, as it must"
 
-# The clock-to-output arc of cmd_ready made 20% slower in the func model at SS must fail output
-# setup. The same arc cut to a tenth must fail output hold with the model below the flat block,
-# which the late-only arc of a good model never is.
-check-views-timing-case: $(VIEWS_DIR)/lib/tme_func_ss.lib $(VIEWS_DIR)/sdc/tme_func_ss.sdc
+# Each case runs the func pair at SS and must fail for the reason named:
+# - the late cmd_ready arc 20% slower fails output setup;
+# - the early cmd_ready arc 20% slower fails output hold with the model above the flat block;
+# - the early cmd_ready arc cut to a tenth fails output hold with the model below it;
+# - both models read plainly, late first, leave the early one to serve setup, which fails;
+# - both models read plainly, early first, drop the early one, so output hold fails.
+VIEWS_CASE_LATE  := $(VIEWS_DIR)/lib/tme_func_ss.lib
+VIEWS_CASE_EARLY := $(VIEWS_DIR)/early/tme_func_ss_early.lib
+
+# Run one bad case: name, late model, early model, reading, pattern that its failure must show
+define view_timing_case
+	@if $(call view_timing_run,func,ss,$(2),$(3),$(4),timing_bad_$(1)); then \
+	  echo "views: view_timing passed the bad case $(1), see $(VIEWS_CHECK_WORK)/timing_bad_$(1).log"; exit 1; fi
+	@grep -E '$(5)' $(VIEWS_CHECK_WORK)/timing_bad_$(1).log
+	@grep '^CHECK view_timing FAIL' $(VIEWS_CHECK_WORK)/timing_bad_$(1).log
+	@echo "views: view_timing failed on the bad case $(1), as it must"
+endef
+
+check-views-timing-case: $(VIEWS_CASE_LATE) $(VIEWS_CASE_EARLY) $(VIEWS_DIR)/sdc/tme_func_ss.sdc
 	@mkdir -p $(VIEWS_CHECK_WORK)
-	tclsh $(VIEWS_CASES)/model_arc_scaled.tcl $< $(VIEWS_CHECK_WORK)/tme_func_ss_scaled.lib cmd_ready 1.2
-	@if $(call view_timing_run,func,ss,$(VIEWS_CHECK_WORK)/tme_func_ss_scaled.lib,timing_bad); then \
-	  echo "views: view_timing passed the scaled model, see $(VIEWS_CHECK_WORK)/timing_bad.log"; exit 1; fi
-	@grep '^view_timing: FAIL cmd  *output setup' $(VIEWS_CHECK_WORK)/timing_bad.log
-	@grep '^CHECK view_timing FAIL' $(VIEWS_CHECK_WORK)/timing_bad.log
-	@echo "views: view_timing failed on the slower arc, as it must"
-	tclsh $(VIEWS_CASES)/model_arc_scaled.tcl $< $(VIEWS_CHECK_WORK)/tme_func_ss_fast.lib cmd_ready 0.1
-	@if $(call view_timing_run,func,ss,$(VIEWS_CHECK_WORK)/tme_func_ss_fast.lib,timing_bad_hold); then \
-	  echo "views: view_timing passed the fast model, see $(VIEWS_CHECK_WORK)/timing_bad_hold.log"; exit 1; fi
-	@grep -E '^view_timing: FAIL cmd +output hold .* difference +-[0-9]' $(VIEWS_CHECK_WORK)/timing_bad_hold.log
-	@grep '^CHECK view_timing FAIL' $(VIEWS_CHECK_WORK)/timing_bad_hold.log
-	@echo "views: view_timing failed on the fast arc, as it must"
+	tclsh $(VIEWS_CASES)/model_arc_scaled.tcl $(VIEWS_CASE_LATE) $(VIEWS_CHECK_WORK)/late_slow.lib cmd_ready 1.2
+	$(call view_timing_case,late_slow,$(VIEWS_CHECK_WORK)/late_slow.lib,$(VIEWS_CASE_EARLY),pair,^view_timing: FAIL cmd +output setup)
+	tclsh $(VIEWS_CASES)/model_arc_scaled.tcl $(VIEWS_CASE_EARLY) $(VIEWS_CHECK_WORK)/early_slow.lib cmd_ready 1.2
+	$(call view_timing_case,early_slow,$(VIEWS_CASE_LATE),$(VIEWS_CHECK_WORK)/early_slow.lib,pair,^view_timing: FAIL cmd +output hold .* difference +\+[0-9])
+	tclsh $(VIEWS_CASES)/model_arc_scaled.tcl $(VIEWS_CASE_EARLY) $(VIEWS_CHECK_WORK)/early_fast.lib cmd_ready 0.1
+	$(call view_timing_case,early_fast,$(VIEWS_CASE_LATE),$(VIEWS_CHECK_WORK)/early_fast.lib,pair,^view_timing: FAIL cmd +output hold .* difference +-[0-9])
+	$(call view_timing_case,plain,$(VIEWS_CASE_LATE),$(VIEWS_CASE_EARLY),plain,^view_timing: FAIL cmd +output setup .* difference +\+[0-9])
+	$(call view_timing_case,plain_reversed,$(VIEWS_CASE_LATE),$(VIEWS_CASE_EARLY),plain_reversed,^view_timing: FAIL cmd +output hold .* difference +\+[0-9])

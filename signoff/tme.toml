@@ -100,5 +100,51 @@ committed = "views/tme.lef"
 built = "build/views/lef/tme.lef"
 
 [[rebuilt]]
-committed = "views/tme_*.lib"
-built = "build/views/lib/tme_*.lib"
+committed = "views/tme_func_ss.lib"
+built = "build/views/lib/tme_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/tme_func_tt.lib"
+built = "build/views/lib/tme_func_tt.lib"
+
+[[rebuilt]]
+committed = "views/tme_func_ff.lib"
+built = "build/views/lib/tme_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/tme_shift_ss.lib"
+built = "build/views/lib/tme_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/tme_shift_tt.lib"
+built = "build/views/lib/tme_shift_tt.lib"
+
+[[rebuilt]]
+committed = "views/tme_shift_ff.lib"
+built = "build/views/lib/tme_shift_ff.lib"
+
+# early models, read with -min beside the late ones
+
+[[rebuilt]]
+committed = "views/early/tme_func_ss_early.lib"
+built = "build/views/early/tme_func_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/early/tme_func_tt_early.lib"
+built = "build/views/early/tme_func_tt_early.lib"
+
+[[rebuilt]]
+committed = "views/early/tme_func_ff_early.lib"
+built = "build/views/early/tme_func_ff_early.lib"
+
+[[rebuilt]]
+committed = "views/early/tme_shift_ss_early.lib"
+built = "build/views/early/tme_shift_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/early/tme_shift_tt_early.lib"
+built = "build/views/early/tme_shift_tt_early.lib"
+
+[[rebuilt]]
+committed = "views/early/tme_shift_ff_early.lib"
+built = "build/views/early/tme_shift_ff_early.lib"

@@ -9,6 +9,7 @@ set spef $::env(VIEWS_SPEF)
 set root $::env(VIEWS_ROOT)
 set variant $::env(VIEWS_VARIANT)
 set model_file $::env(VIEWS_MODEL)
+set early_file $::env(VIEWS_EARLY_MODEL)
 set work $::env(VIEWS_WORK)
 file mkdir $work
 
@@ -73,45 +74,54 @@ set derated_sdf $work/tme_${mode}_${corner}_derated.sdf
 puts "views: writing $raw_sdf"
 write_sdf -digits 6 -no_timestamp $raw_sdf
 
-# Fold the derates into the delays
+# Derate the delays of an SDF file
 # write_timing_model sets the derates aside, so the model would hold nominal delays. The
 # SDF gets the SDC's derates instead: 5% early and late on every cell and wire, 10% on the
-# SRAMs, and timing checks stay as they are.
-puts "views: derating $derated_sdf"
-set input [open $raw_sdf r]
-set output [open $derated_sdf w]
-set factors {0.95 1.05}
-while {[gets $input line] >= 0} {
-  if {[regexp {^\s*\(CELLTYPE "([^"]*)"} $line -> cell_type]} {
-    set factors [expr {[string match fakeram* $cell_type] ? {0.90 1.10} : {0.95 1.05}}]
-  }
-  if {[string first "(IOPATH" $line] >= 0 || [string first "(INTERCONNECT" $line] >= 0} {
-    set wire [expr {[string first "(INTERCONNECT" $line] >= 0}]
-    lassign [expr {$wire ? {0.95 1.05} : $factors}] early late
-    set result ""
-    set start 0
-    foreach {whole low typical high} [regexp -all -inline -indices {\(([-0-9.eE]*):([-0-9.eE]*):([-0-9.eE]*)\)} $line] {
-      append result [string range $line $start [expr {[lindex $whole 0] - 1}]]
-      set values {}
-      foreach range [list $low $typical $high] factor [list $early 1.0 $late] {
-        set value [string range $line {*}$range]
-        lappend values [expr {$value eq "" ? "" : [format %.6g [expr {$value * $factor}]]}]
-      }
-      append result "([join $values :])"
-      set start [expr {[lindex $whole 1] + 1}]
+# SRAMs, and timing checks stay as they are. With early_only set, every slot of a delay
+# takes the early value, so that the late paths of the session are the early ones.
+proc derate_sdf {raw derated early_only} {
+  set input [open $raw r]
+  set output [open $derated w]
+  set factors {0.95 1.05}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*\(CELLTYPE "([^"]*)"} $line -> cell_type]} {
+      set factors [expr {[string match fakeram* $cell_type] ? {0.90 1.10} : {0.95 1.05}}]
     }
-    set line "$result[string range $line $start end]"
+    if {[string first "(IOPATH" $line] >= 0 || [string first "(INTERCONNECT" $line] >= 0} {
+      set wire [expr {[string first "(INTERCONNECT" $line] >= 0}]
+      lassign [expr {$wire ? {0.95 1.05} : $factors}] early late
+      set result ""
+      set start 0
+      foreach {whole low typical high} [regexp -all -inline -indices {\(([-0-9.eE]*):([-0-9.eE]*):([-0-9.eE]*)\)} $line] {
+        append result [string range $line $start [expr {[lindex $whole 0] - 1}]]
+        set values {}
+        foreach range [list $low $typical $high] factor [list $early 1.0 $late] {
+          if {$early_only} {
+            set range $low
+            set factor $early
+          }
+          set value [string range $line {*}$range]
+          lappend values [expr {$value eq "" ? "" : [format %.6g [expr {$value * $factor}]]}]
+        }
+        append result "([join $values :])"
+        set start [expr {[lindex $whole 1] + 1}]
+      }
+      set line "$result[string range $line $start end]"
+    }
+    puts $output $line
   }
-  puts $output $line
+  close $input
+  close $output
 }
-close $input
-close $output
+
+puts "views: derating $derated_sdf"
+derate_sdf $raw_sdf $derated_sdf 0
 
 # Time with the derated delays
 unset_timing_derate
 read_sdf $derated_sdf
 
-# Write the model
+# Write the late model
 set library tme_${mode}_$corner
 set written $work/$library.lib
 write_timing_model -library_name $library -cell_name tme $written
@@ -124,3 +134,92 @@ fcopy $input $output
 close $input
 close $output
 puts "views: wrote $model_file"
+
+# Time with the early delays alone
+# write_timing_model keeps one clock-to-output delay, the latest. Every output leaves from a
+# register, so one path reaches it, and with the early delay in every slot the latest delay
+# of that path is its early one.
+set early_sdf $work/tme_${mode}_${corner}_early.sdf
+puts "views: early delays into $early_sdf"
+derate_sdf $raw_sdf $early_sdf 1
+read_sdf $early_sdf
+set early_written $work/${library}_early_arcs.lib
+write_timing_model -library_name ${library}_early -cell_name tme $early_written
+
+# Split a written model into its lines and the timing groups of its pins
+# Result: a list of items, each {line TEXT} or {group PIN LINES}.
+proc model_items {file} {
+  set items {}
+  set input [open $file r]
+  set pin ""
+  set depth 0
+  set group {}
+  while {[gets $input line] >= 0} {
+    regexp {^    pin\("([^"]+)"\)} $line -> pin
+    if {$pin ne "" && $depth == 0 && [regexp {^      timing\(\) \{} $line]} {
+      set depth 1
+      set group [list $line]
+    } elseif {$depth > 0} {
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth == 0} {
+        lappend items [list group $pin $group]
+      }
+    } else {
+      lappend items [list line $line]
+    }
+  }
+  close $input
+  return $items
+}
+
+# Fields of a timing group
+proc group_field {group name} {
+  set found [lsearch -inline -regexp $group "^ +$name : "]
+  return [string trim [lindex [split $found :] 1] " ;\""]
+}
+
+# Write the early model
+# It is the late model with each clock-to-output arc taken from the early timing, so its
+# setup and hold constraints are those of the late model, which OpenSTA's hold checks take
+# from the library read with -min.
+set early_groups {}
+set expected 0
+foreach item [model_items $early_written] {
+  if {[lindex $item 0] eq "group"} {
+    lassign $item - pin group
+    dict lappend early_groups $pin $group
+    incr expected [expr {[group_field $group timing_type] eq "rising_edge"}]
+  }
+}
+set output [open $early_file w]
+puts $output "/* Generated by make views (flow/scripts/views_model.tcl) from the $variant routed block: $mode mode at [string toupper $corner], early clock-to-output */"
+set index {}
+set replaced 0
+foreach item [model_items $written] {
+  if {[lindex $item 0] eq "line"} {
+    set line [lindex $item 1]
+    if {[regexp {^library \(([^)]+)\)} $line -> name]} {
+      set line "library (${name}_early) \{"
+    }
+    puts $output $line
+    continue
+  }
+  lassign $item - pin group
+  dict incr index $pin
+  set early_group [lindex [dict get $early_groups $pin] [dict get $index $pin]-1]
+  if {[group_field $group timing_type] eq "rising_edge"} {
+    if {[group_field $early_group timing_type] ne "rising_edge"
+        || [group_field $early_group related_pin] ne [group_field $group related_pin]} {
+      error "views: the early timing has no matching arc for $pin"
+    }
+    set group $early_group
+    incr replaced
+  }
+  puts $output [join $group \n]
+}
+close $output
+if {$replaced != $expected} {
+  error "views: $replaced clock-to-output arcs replaced of the $expected in the early timing"
+}
+puts "views: wrote $early_file with $replaced early clock-to-output arcs"

@@ -17,8 +17,11 @@ views, and then ran the sign-off command and the project's own checks
 (run record "Release run of 6df9f6f"). `signoff run signoff/tme.toml --release`
 on the same build also gave SIGNOFF PASS (30 passed), so commit 6df9f6f is
 release 1.0 (release notes in `doc/`). The four-state simulation, the scan
-shift, the targets check and the checks' bad inputs pass. The view check fails
-on output hold of the timing models, which stays open (below).
+shift, the targets check and the checks' bad inputs pass. In that run the view
+check failed on output hold of the timing models, which kept the late
+clock-to-output delay only. Each model now has an early model beside it, and
+the view check passes on the pairs (below). Release 1.0.1 hands off those
+views.
 
 RTL freeze is declared at commit 4b8b093, the last change to `rtl/`. The
 outline is fixed with it: a 286.20 x 143.10 um die (40,955 um2, ratio 2:1) and
@@ -56,7 +59,7 @@ Every figure below comes from the release run at commit 6df9f6f
 | PTE rate | 4 a cycle | 4.000 (`FIGURE pte_per_cycle`) | sign-off `bench` |
 | Sweep | 64 cycles without reports | 64 (`FIGURE sweep_cycles`) | sign-off `bench` |
 | Mutants | at least 85%, 70% in control logic | 30 of 30, 20 of 20 in control logic | sign-off `mutants` |
-| Timing models | within 5 ps of the flat block | setup and input hold within 2 ps; output hold 28.5 to 103.7 ps optimistic, a miss (listed in `signoff/pending`) | `make check-views` |
+| Timing models | within 5 ps of the flat block | each pair of late and early models: setup within 1.3 ps, input hold 1.8 ps, output hold 0.7 ps (the 1.0 models alone read output hold 28.5 to 103.7 ps optimistic) | `make check-views`; run record "Timing models with early clock-to-output", on the build of the 6df9f6f release run |
 | CI time | aim of 20 minutes | 1,109 s (18 min 29 s), 5 of 5 steps | run record "CI time on a clean clone, run alone" (3004e87) |
 
 SRAM timing rests on typical-only views derated by 10%, so every SRAM path
@@ -64,11 +67,11 @@ figure is an estimate.
 
 ## Open items and known weaknesses
 
-The project's own view check is the one step of `make signoff` that fails.
-The timing models keep only the late clock-to-output delay, so output hold read
-from a model is 28.5 to 103.7 ps optimistic, and you must time output hold at
-the partition on the flat netlist with the SPEF (integration notes, Timing
-models). It stands in `signoff/pending` as view_output_hold.
+Each timing model now comes as a pair, a late model for setup and an early
+model for hold, which you read with `read_liberty -max` and `-min`
+(integration notes, Timing models). The view check passes on every pair. The
+row view_output_hold stays in `signoff/pending` until a release run from a
+clean checkout has passed the pairs.
 
 These weaknesses are known and not fixed:
 
@@ -97,7 +100,7 @@ builds beside it. It will take longer on a machine with slower single threads.
 | `make model` | the two Murphi models (needs the Debian package `rumur`, which the target installs); `make model-faults` runs their fault variants, each of which must fail |
 | `make platform synth floorplan place cts route finish` | the seven-layer platform and the flow stages to GDS, each rerun when the content of its inputs changes |
 | `make eco` | the hold and slew repair on the routed block (`flow/scripts/eco.tcl`): the flow variant `eco`, with its database, netlist, parasitics and GDS |
-| `make views` | the hand-off views from the ECO's database: GDS, abstract LEF, six Liberty models, netlist, SPEF and integration SDC; `make views-commit` copies the LEF and Liberty models to `views/` |
+| `make views` | the hand-off views from the ECO's database: GDS, abstract LEF, six pairs of late and early Liberty models, netlist, SPEF and integration SDC; `make views-commit` copies the LEF and the models to `views/` and `views/early/` |
 | `make signoff` | every stage to GDS, the ECO and the views, then the sign-off command in both modes and the project's own checks (four-state simulation of the final netlist, scan shift through every chain, the targets that sign-off does not measure, the view checks and their bad inputs, the layout checks' bad inputs); `SIGNOFF_FLAGS=--record` adds the run to `runs/signoff.csv` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 

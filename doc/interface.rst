@@ -208,7 +208,7 @@ registered next to their pins.
      - out
      - 1
      - ``cfg_clk``
-     - Fence interrupt, level
+     - Fence interrupt, and from release 1.1 bad-opcode interrupt, level
    * - ``cfg_phase``
      - out
      - 1
@@ -549,10 +549,11 @@ reset that sets the value.
      - ``CONTROL``
      - RW
      - ``cfg_rst_n``: 0
-     - bit 0 ``ENABLE``, bit 1 ``IRQ_EN_GFX``, bit 2 ``IRQ_EN_ASYNC``
+     - bit 0 ``ENABLE``, bit 1 ``IRQ_EN_GFX``, bit 2 ``IRQ_EN_ASYNC``, and
+       from release 1.1 bit 3 ``IRQ_EN_BAD_OPCODE``
    * - 0x008
      - ``STATUS``
-     - RO
+     - RO, and from release 1.1 bit 4 W1C
      - 
      - bit 0 ``GFX_BUSY``, bit 1 ``ASYNC_BUSY``, bit 2 ``PASS_ACTIVE``,
        bit 3 ``CLEARING``, bit 4 ``BAD_OPCODE``
@@ -594,17 +595,58 @@ reset that sets the value.
 
 ``GFX_BUSY`` and ``ASYNC_BUSY`` are high while that queue holds a command or
 has one dispatched and not complete. ``CLEARING`` is high during the clear walk.
-``BAD_OPCODE`` is sticky and only ``rst_n`` clears it. The interrupt is
+``BAD_OPCODE`` is sticky. In release 1.0 only ``rst_n`` clears it, and release
+1.1 adds a software clear (below). The interrupt is
 
 .. code-block:: text
 
    cfg_irq = (IRQ_EN_GFX   & FENCE_COUNT_GFX   != FENCE_ACK_GFX)
            | (IRQ_EN_ASYNC & FENCE_COUNT_ASYNC != FENCE_ACK_ASYNC)
+           | (IRQ_EN_BAD_OPCODE & BAD_OPCODE)                         release 1.1
 
 registered on ``cfg_clk``. Software acknowledges fences by writing the count it
 has seen to ``FENCE_ACK``. The fence counts and the retire counters belong to
 the core domain, so a read returns their value in some core cycle between the
 read address and the read data.
+
+Bad-opcode interrupt (release 1.1)
+----------------------------------
+
+Release 1.1 raises ``cfg_irq`` on a malformed command and lets software clear
+``STATUS.BAD_OPCODE``. Nothing else changes. In release 1.0, ``CONTROL`` bit 3
+reads 0 and ignores writes, and a write to ``STATUS`` has no effect.
+
+``CONTROL.IRQ_EN_BAD_OPCODE`` (bit 3) is read and written like the other
+``CONTROL`` bits, and ``cfg_rst_n`` resets it to 0. While it is 1 and
+``BAD_OPCODE`` is 1, ``cfg_irq`` is high from the next ``cfg_clk`` edge on.
+
+A write to ``STATUS`` with ``cfg_wstrb[0]`` high and ``cfg_wdata[4]`` high
+clears ``BAD_OPCODE`` once, and its response is OKAY. A write with
+``cfg_wstrb[0]`` low, or with ``cfg_wdata[4]`` low, changes nothing and is also
+answered OKAY. The other ``STATUS`` bits ignore writes.
+
+The clear acts at the ``clk`` edge at which ``cfg_bvalid`` rises for the write,
+which is a ``cfg_clk`` edge. At that edge the bit becomes 0, unless a command
+with a bad opcode is dispatched in the core cycle that ends at that edge. The
+set then wins and the bit stays 1. A bad opcode dispatched in any later cycle
+sets the bit again, so no bad opcode dispatched after the write was answered is
+lost. A bad opcode dispatched before the cycle that ends at that edge is
+cleared with the rest.
+
+Under the resets:
+
+* ``rst_n`` clears ``BAD_OPCODE``, as in release 1.0. While ``rst_n`` is low,
+  ``cfg_clk`` stops, so a clear written then waits with the rest of the write
+  and acts at the edge at which its response rises after release.
+* ``cfg_rst_n`` does not clear ``BAD_OPCODE``. It resets
+  ``IRQ_EN_BAD_OPCODE`` to 0, so ``cfg_irq`` falls.
+* A write that completes at the first ``cfg_clk`` edge at which ``cfg_rst_n``
+  is low loses its response, as any write does, and its clear still acts at
+  that edge, as a write to ``CONTROL`` would. A write that has not completed
+  by that edge is dropped with its clear.
+
+After a clear, ``cfg_irq`` falls at the first ``cfg_clk`` edge after the one at
+which the clear acted, unless another enabled term holds it high.
 
 AXI4-Lite behaviour
 ===================
@@ -749,6 +791,10 @@ Where requests meet
    * - Fence counts
      - A fence completes while ``cfg_rst_n`` is low
      - Counted.
+   * - ``STATUS.BAD_OPCODE`` (release 1.1)
+     - A clear and a bad opcode dispatched in the cycle that ends at the clear's
+       edge
+     - The bit stays 1.
    * - ``cfg_irq``
      - ``FENCE_COUNT`` increment and ``FENCE_ACK`` write
      - ``cfg_irq`` follows the values as they stand at the next

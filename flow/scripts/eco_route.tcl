@@ -1,0 +1,190 @@
+# Incremental route of an ECO
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+foreach {name value} [list eco_route_nets {} eco_route_restore 1 eco_route_args {} \
+                        eco_route_report [file join [pwd] eco_route_drc.rpt]] {
+  if {![info exists ::$name]} {
+    set ::$name $value
+  }
+}
+set extra_nets {}
+foreach name $::eco_route_nets {
+  dict set extra_nets $name 1
+}
+
+# Open the starting database beside the session's own
+set start [clock seconds]
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::eco_route_base
+set base_block [[$base_db getChip] getBlock]
+puts "eco_route: starting database $::eco_route_base read"
+
+# Describe a net by its pins
+# Each pin carries its cell's master, location and orientation, so a net whose cell moved,
+# flipped or changed master counts as changed.
+proc eco_route_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Read a wire as its opcodes and data
+proc eco_route_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set data {}
+  set size [$wire length]
+  for {set i 0} {$i < $size} {incr i} {
+    lappend data [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $data
+}
+
+# Sort the signal nets into changed and kept
+set changed {}
+set kept {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set base_net [$base_block findNet $name]
+  if {$base_net eq "NULL" || [dict exists $extra_nets $name] ||
+      [eco_route_pins $net] ne [eco_route_pins $base_net]} {
+    dict set changed $name $net
+  } else {
+    dict set kept $name $base_net
+  }
+}
+puts "eco_route: [dict size $changed] nets changed, [dict size $kept] nets kept"
+
+# Copy back kept wires that differ from the starting database
+# Extraction rewrites every wire of the session in tree order and drops the router's patch
+# rectangles, which the minimum-area rule needs. The router then reads the kept wires as
+# broken. A kept net whose wire no longer matches the starting one gets that wire back.
+set restored 0
+if {$::eco_route_restore} {
+  dict for {name base_net} $kept {
+    set net [$block findNet $name]
+    if {[eco_route_wire $net] eq [eco_route_wire $base_net]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[$base_net getWire] ne "NULL"} {
+      [odb::dbWire_create $net] append [$base_net getWire]
+    }
+    incr restored
+  }
+}
+puts "eco_route: $restored kept wires copied back from the starting database"
+
+# Destroy the wires of the changed nets
+set destroyed 0
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco_route: $destroyed wires of changed nets destroyed"
+
+# Route the changed nets globally
+# The incremental global route reroutes a net only when its pins differ from those it saw
+# when it was opened, and the edits came before that. Every pin of a changed net but the first
+# is therefore disconnected while it is opened and connected again after. Every changed net
+# gets the signal layers, clock nets too, as the flow's global route gave the clock leaves.
+set layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]-[[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_routing_layers -signal $layers -clock $layers
+set_global_routing_layer_adjustment $layers 0.25
+set held {}
+dict for {name net} $changed {
+  foreach iterm [lrange [$net getITerms] 1 end] {
+    lappend held $iterm $net
+    $iterm disconnect
+  }
+}
+global_route -start_incremental
+foreach {iterm net} $held {
+  $iterm connect $net
+}
+global_route -end_incremental -allow_congestion -verbose
+
+# Route in detail around the kept wires
+# The router's own pin access, run again with the kept wires in place, can find no access
+# point on a kept pin that has one in the database. The database's access points are
+# therefore used whenever every pin of a changed net has one.
+set missing 0
+dict for {name net} $changed {
+  foreach iterm [$net getITerms] {
+    if {![llength [$iterm getPrefAccessPoints]]} {
+      incr missing
+    }
+  }
+}
+set pin_access_args {}
+if {!$missing} {
+  set pin_access_args -no_pin_access
+}
+puts "eco_route: $missing pins of changed nets without an access point"
+set route_start [clock seconds]
+set route_log [file rootname $::eco_route_report].log
+set route_args [list -output_drc $::eco_route_report -verbose 1 {*}$pin_access_args {*}$::eco_route_args]
+
+# Reroute the nets of kept pins that lost their access point
+# DRT-1231 stops the router on a kept pin with no access point. That pin's net is moved to the
+# changed nets, its wire destroyed, and the route run again, at most three times.
+for {set attempt 1} {[catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {incr attempt} {
+  set file [open $route_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read $file]]
+  close $file
+  if {![llength $pins] || $attempt > 3} {
+    error "eco_route: detailed route failed: $message"
+  }
+  foreach {line pin} $pins {
+    set net [[$block findITerm $pin] getNet]
+    puts "eco_route: DRT-1231 on $pin, net [$net getName] rerouted"
+    dict set changed [$net getName] $net
+    dict unset kept [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+set file [open $::eco_route_report]
+set ::eco_route_violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+
+# Compare the kept wires with the starting database
+set ::eco_route_rerouted 0
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    incr ::eco_route_rerouted
+  }
+}
+set ::eco_route_kept 0
+set ::eco_route_moved {}
+dict for {name base_net} $kept {
+  if {[eco_route_wire [$block findNet $name]] eq [eco_route_wire $base_net]} {
+    incr ::eco_route_kept
+  } else {
+    lappend ::eco_route_moved $name
+  }
+}
+odb::dbDatabase_destroy $base_db
+puts [format "eco_route: %d nets rerouted, %d of %d kept wires equal to the starting database, %d changed by the router" \
+  $::eco_route_rerouted $::eco_route_kept [dict size $kept] [llength $::eco_route_moved]]
+puts [format "eco_route: %d router violations, detailed route %.1f min, %.1f min in all" \
+  $::eco_route_violations $route_minutes [expr {([clock seconds] - $start) / 60.0}]]

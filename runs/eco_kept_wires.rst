@@ -204,8 +204,11 @@ The router can reuse the database's access points (``-no_pin_access``), but
 the 14 pins of the new cells have none, so the script uses that option only
 when no changed pin lacks one.
 
-The route of the test change had not ended when this record was written, so
-no figure for 0 violations, wall time or kept-wire equality stands here. The
+Run ``k3`` repeated ``k1`` with the script's retry and stopped on the same two
+pins at 30% and 40% of the first pass, on ``net9646`` and ``net9455``. The
+script moved both nets to the changed set, destroyed their wires and started
+the router again. That second route was stopped during its pin access, so no
+figure for 0 violations, wall time or kept-wire equality stands here. The
 13 markers that the rule check finds in the released wiring, where the flow's
 router reported 0, were not followed up. The fill and decap cells (98,402)
 are removed and placed again around the change, and their effect on the

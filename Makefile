@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/views.mk
 include checks/checks.mk
+include eco/eco.mk
 
 # Continuous integration
 # The RTL steps run beside the flow steps. Each step prints its verdict and time, and CI

@@ -6,6 +6,7 @@ BENCH_RUNS := workload core_reset config_reset backpressure reports fences regis
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SOURCES := model/tme_model.sv tb/tme_tb_pkg.sv tb/tme_tb.sv
 BENCH_DESIGN = $(wildcard rtl/*.v) $(wildcard tb/models/*.v) $(BENCH_CELLS)
+BENCH_PLUSARGS ?=
 
 .PHONY: bench bench-build
 
@@ -25,7 +26,7 @@ bench: $(BENCH_DIR)/$(BENCH_TOP)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s%N); \
-	  $(BENCH_DIR)/$(BENCH_TOP) +test=$$run +period_ns=1.176 +verilator+quiet > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(BENCH_DIR)/$(BENCH_TOP) +test=$$run +period_ns=1.176 $(BENCH_PLUSARGS) +verilator+quiet > $(BENCH_DIR)/$$run.log 2>&1; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  verdict=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
 	  grep '^FIGURE' $(BENCH_DIR)/$$run.log | sed 's/^/  /'; \

@@ -28,6 +28,11 @@ package tme_model_pkg;
 
   localparam int HISTORY = 64;
 
+  // Cycles from a command taken to its dispatch, as measured on the release 1.0 RTL.
+  // It holds while both queues are idle and the previous command was taken at least
+  // this many cycles earlier.
+  localparam int DISPATCH_LATENCY = 4;
+
   typedef struct {
     longint unsigned address;
     longint unsigned value;
@@ -97,7 +102,8 @@ package tme_model_pkg;
     int epoch;
 
     // configuration registers as software sees them
-    bit [2:0] control;
+    bit release_1_1;
+    bit [3:0] control;
     bit [15:0] fence_ack [2];
     bit [27:0] page_table_base [CONTEXTS];
     bit [31:0] register_before [bit [11:0]];
@@ -135,6 +141,20 @@ package tme_model_pkg;
     int fences_seen [2];
     int bad_opcodes;
 
+    // STATUS.BAD_OPCODE as the edges that set and clear it
+    longint bad_sets [$];
+    longint bad_clears [$];
+    longint bad_unknown_from;
+    longint bad_unknown_to;
+    longint last_command_cycle;
+    longint last_bad_dispatch;
+    int write_latency;
+
+    // fence counts as they stood at the edge of the last core reset
+    longint core_reset_cycle;
+    int fences_before_reset [2];
+    bit fences_known_before_reset [2];
+
     // texture caches as the bench's cache models hold them
     bit cache_valid [LINKS][ENTRIES];
     bit [30:0] cache_tag [LINKS][ENTRIES];
@@ -166,6 +186,13 @@ package tme_model_pkg;
       beats = 0;
       ptes_written = 0;
       bad_opcodes = 0;
+      release_1_1 = 0;
+      bad_unknown_from = -1;
+      bad_unknown_to = -1;
+      last_command_cycle = -DISPATCH_LATENCY;
+      last_bad_dispatch = -1;
+      write_latency = -1;
+      core_reset_cycle = -1;
       foreach (cache_valid[c, e]) begin
         cache_valid[c][e] = 0;
         cache_tag[c][e] = 0;
@@ -254,10 +281,35 @@ package tme_model_pkg;
         fences_issued[queue]++;
       end
 
-      else if (opcode != OP_MAP && opcode != OP_UNMAP)
+      else if (opcode != OP_MAP && opcode != OP_UNMAP) begin
         bad_opcodes++;
+        bad_opcode_taken();
+      end
 
       commands[queue]++;
+      last_command_cycle = cycle;
+    endfunction
+
+    // Place the dispatch of a bad opcode, or leave BAD_OPCODE unknown from the
+    // earliest edge at which it could be set
+    function void bad_opcode_taken();
+      if (dispatch_predictable()) begin
+        last_bad_dispatch = cycle + DISPATCH_LATENCY;
+        bad_sets.push_back(last_bad_dispatch);
+      end
+      else begin
+        last_bad_dispatch = -1;
+        if (bad_unknown_from < 0 || bad_unknown_to >= 0) begin
+          bad_unknown_from = cycle + DISPATCH_LATENCY;
+          bad_unknown_to = -1;
+        end
+      end
+    endfunction
+
+    function bit dispatch_predictable();
+      return control[0] && cycle - last_command_cycle >= DISPATCH_LATENCY &&
+             writes_pending(0) == 0 && writes_pending(1) == 0 && invalidates.size() == 0 &&
+             fences_seen[0] == fences_issued[0] && fences_seen[1] == fences_issued[1];
     endfunction
 
     function void add_write(int queue, longint unsigned address, longint unsigned value);
@@ -620,6 +672,23 @@ package tme_model_pkg;
     // Work that was not complete is lost, so each address that it would have
     // written may keep its old value or take any of the pending ones.
     function void core_reset();
+
+      // keep the fence counts that cfg_irq still samples at the reset edge
+      for (int q = 0; q < 2; q++) begin
+        fences_before_reset[q] = fences_issued[q];
+        fences_known_before_reset[q] = fences_seen[q] == fences_issued[q];
+      end
+      core_reset_cycle = cycle;
+
+      // clear BAD_OPCODE and drop the dispatches that the reset cancels
+      for (int i = bad_sets.size() - 1; i >= 0; i--)
+        if (bad_sets[i] >= cycle)
+          bad_sets.delete(i);
+      bad_clears.push_back(cycle);
+      if (bad_unknown_from >= 0 && bad_unknown_to < 0)
+        bad_unknown_to = cycle;
+      last_command_cycle = -DISPATCH_LATENCY;
+
       for (int q = 0; q < 2; q++) begin
         foreach (writes[q][i]) begin
           longint unsigned address;
@@ -644,6 +713,90 @@ package tme_model_pkg;
       invalidates.delete();
       bad_opcodes = 0;
       epoch++;
+    endfunction
+
+    // BAD_OPCODE
+
+    function bit bad_opcode_known(longint when);
+      return !(bad_unknown_from >= 0 && when >= bad_unknown_from && (bad_unknown_to < 0 || when < bad_unknown_to));
+    endfunction
+
+    // Value after an edge, where a set and a clear at one edge leave it set
+    function bit bad_opcode_after(longint when);
+      longint set_edge;
+      longint clear_edge;
+      set_edge = -1;
+      clear_edge = -1;
+      foreach (bad_sets[i])
+        if (bad_sets[i] <= when && bad_sets[i] > set_edge)
+          set_edge = bad_sets[i];
+      foreach (bad_clears[i])
+        if (bad_clears[i] <= when && bad_clears[i] > clear_edge)
+          clear_edge = bad_clears[i];
+      return set_edge >= 0 && set_edge >= clear_edge;
+    endfunction
+
+    function bit is_clear(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+      return release_1_1 && {address[11:2], 2'b00} == REG_STATUS && strobe[0] && data[4];
+    endfunction
+
+    // Release 1.1 clears BAD_OPCODE at the edge at which the write's response rises.
+    function void write_answered(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, longint when);
+      if (is_clear(address, data, strobe))
+        bad_clears.push_back(when);
+    endfunction
+
+    // A clear cut by a configuration reset still acts when both of its halves were
+    // taken early enough for it to complete by the first edge of that reset.
+    function void write_dropped(bit [11:0] address, bit [31:0] data, bit [3:0] strobe,
+                                longint address_cycle, longint data_cycle, longint reset_edge);
+      longint completion;
+      if (!is_clear(address, data, strobe) || address_cycle < 0 || data_cycle < 0)
+        return;
+      if (write_latency < 0) begin
+        fail("clear cut by configuration reset before the write latency was measured");
+        return;
+      end
+      completion = (address_cycle > data_cycle ? address_cycle : data_cycle) + write_latency;
+      if (completion <= reset_edge)
+        bad_clears.push_back(completion);
+    endfunction
+
+    // Value that cfg_irq takes at a cfg_clk edge, from the registers as they stand in
+    // the cycle that ends there
+    function void interrupt_expected(longint when, output bit value, output bit known);
+      value = 0;
+      known = 1;
+      for (int q = 0; q < 2; q++)
+        if (control[1 + q]) begin
+          int count;
+          bit count_known;
+          count = fences_issued[q];
+          count_known = fences_seen[q] == fences_issued[q];
+          if (when == core_reset_cycle) begin
+            count = fences_before_reset[q];
+            count_known = fences_known_before_reset[q];
+          end
+          if (!count_known)
+            known = 0;
+          else if (count[15:0] != fence_ack[q])
+            value = 1;
+        end
+      if (control[3]) begin
+        if (!bad_opcode_known(when - 1))
+          known = 0;
+        else if (bad_opcode_after(when - 1))
+          value = 1;
+      end
+      if (value)
+        known = 1;
+    endfunction
+
+    function void check_status_read(bit [31:0] data, longint address_cycle, longint data_cycle);
+      for (longint t = address_cycle - 1; t < data_cycle; t++)
+        if (!bad_opcode_known(t) || bad_opcode_after(t) == data[4])
+          return;
+      fail($sformatf("STATUS.BAD_OPCODE reads %0b, expected %0b", data[4], bad_opcode_after(data_cycle)));
     endfunction
 
     function void cfg_reset();
@@ -679,7 +832,7 @@ package tme_model_pkg;
     // Value of a read-write register, and its value after a write
     function bit [31:0] register_value(bit [11:0] word);
       if (word == REG_CONTROL)
-        return {29'b0, control};
+        return {28'b0, control};
       if (word == REG_FENCE_ACK_GFX || word == REG_FENCE_ACK_ASYNC)
         return {16'b0, fence_ack[word[2]]};
       if (word >= REG_PT_BASE && word < REG_RETIRE_COUNT)
@@ -688,7 +841,11 @@ package tme_model_pkg;
     endfunction
 
     function bit [31:0] register_after(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
-      return apply_strobe(register_value({address[11:2], 2'b00}), data, strobe);
+      bit [31:0] merged;
+      merged = apply_strobe(register_value({address[11:2], 2'b00}), data, strobe);
+      if ({address[11:2], 2'b00} == REG_CONTROL)
+        merged &= release_1_1 ? 32'hF : 32'h7;
+      return merged;
     endfunction
 
     function bit is_read_write(bit [11:0] word);
@@ -712,7 +869,7 @@ package tme_model_pkg;
       register_changed[word] = cycle;
       merged = register_after(address, data, strobe);
       if (word == REG_CONTROL)
-        control = merged[2:0];
+        control = merged[3:0];
       else if (word == REG_FENCE_ACK_GFX || word == REG_FENCE_ACK_ASYNC)
         fence_ack[word[2]] = merged[15:0];
       else begin
@@ -755,7 +912,9 @@ package tme_model_pkg;
           if (data != ID_VALUE)
             fail($sformatf("ID reads 0x%08h", data));
         REG_CONTROL:
-          check_read_write(word, data, 32'h7, "CONTROL", address_cycle, pending, pending_value);
+          check_read_write(word, data, 32'hF, "CONTROL", address_cycle, pending, pending_value);
+        REG_STATUS:
+          check_status_read(data, address_cycle, data_cycle);
         REG_FENCE_COUNT_GFX, REG_FENCE_COUNT_ASYNC:
           fence_observed(word[2], data[15:0], read_epoch);
         REG_FENCE_ACK_GFX, REG_FENCE_ACK_ASYNC:

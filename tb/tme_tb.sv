@@ -121,6 +121,7 @@ module tme_tb;
   texture_link links [LINKS];
   axi_master axi;
   string test_name;
+  string release_name;
   int seed;
   real period_ns;
   longint cycle = 0;
@@ -191,6 +192,8 @@ module tme_tb;
   bit sampled_phase = 0;
   bit sampled_irq = 0;
   bit [15:0] sampled_ready = 0;
+  bit interrupt_known = 0;
+  bit interrupt_value = 0;
 
   // traffic generators
   bit traffic_on [2];
@@ -235,6 +238,11 @@ module tme_tb;
     sampled_irq = (cfg_irq === 1'b1);
     sampled_ready = tex_rpt_ready;
     model.step(cycle, powered ? tex_ret_valid : 16'h0, tex_ret_ctx);
+
+    // interrupt as registered at the last cfg_clk edge
+    if (interrupt_known && cfg_irq !== interrupt_value)
+      fail($sformatf("cfg_irq is %b, expected %0b from the registers at the last cfg_clk edge", cfg_irq,
+                     interrupt_value));
 
     // ports in core reset
     if (!rst_n && reset_before) begin
@@ -369,9 +377,11 @@ module tme_tb;
 
     // configuration domain
     if (cfg_edge && powered) begin
+      bit first_reset_edge;
       cfg_edges++;
       axi.sample(cycle, !cfg_rst_n, cfg_awready, cfg_wready, cfg_bvalid, cfg_bresp, cfg_arready,
                  cfg_rvalid, cfg_rdata, cfg_rresp);
+      first_reset_edge = !cfg_rst_n && !cfg_reset_before;
       if (!cfg_rst_n) begin
         if (!cfg_reset_before)
           cfg_resets++;
@@ -381,6 +391,25 @@ module tme_tb;
       foreach (axi.finished[i])
         register_done(axi.finished[i]);
       axi.finished.delete();
+
+      // writes answered, or cut by the configuration reset
+      foreach (axi.answered[i])
+        model.write_answered(axi.answered[i].address, axi.answered[i].data, axi.answered[i].strobe,
+                             axi.answered[i].response_cycle);
+      axi.answered.delete();
+      foreach (axi.dropped[i])
+        if (axi.dropped[i].response_cycle < 0)
+          model.write_dropped(axi.dropped[i].address, axi.dropped[i].data, axi.dropped[i].strobe,
+                              axi.dropped[i].address_cycle, axi.dropped[i].data_cycle, cycle);
+      axi.dropped.delete();
+
+      // The first edge of a configuration reset may still register the old terms.
+      if (!cfg_rst_n) begin
+        interrupt_known = !first_reset_edge;
+        interrupt_value = 0;
+      end
+      else
+        model.interrupt_expected(cycle, interrupt_value, interrupt_known);
     end
     last_edge_cfg = cfg_edge && powered;
   endfunction
@@ -758,7 +787,7 @@ module tme_tb;
     reg_read(REG_FENCE_ACK_GFX, acks[0]);
     reg_read(REG_FENCE_ACK_ASYNC, acks[1]);
     $display("[%0d] %s: CONTROL %0h, counts %0d %0d, acknowledged %0d %0d, cfg_irq %0b", cycle, what,
-             control[2:0], counts[0][15:0], counts[1][15:0], acks[0][15:0], acks[1][15:0], sampled_irq);
+             control[3:0], counts[0][15:0], counts[1][15:0], acks[0][15:0], acks[1][15:0], sampled_irq);
   endtask
 
   function automatic bit [27:0] base_of(int context_id);
@@ -2041,6 +2070,427 @@ module tme_tb;
     case_end();
   endtask
 
+  // Bad-opcode interrupt and STATUS clear
+
+  localparam int ORDER_ADDRESS_FIRST = 0;
+  localparam int ORDER_DATA_FIRST = 1;
+  localparam int ORDER_TOGETHER = 2;
+
+  // cycles from the cfg_clk edge that starts a write to the edge at which its response rises
+  longint response_delay [3];
+  bit offset_reached [3][5];
+
+  function automatic bit [127:0] bad_command();
+    bit [3:0] opcode;
+    opcode = $urandom % 12;
+    if (opcode != 0)
+      opcode += 4;
+    return command_word(opcode, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, filler());
+  endfunction
+
+  function automatic string order_name(int order);
+    if (order == ORDER_ADDRESS_FIRST)
+      return "address first";
+    if (order == ORDER_DATA_FIRST)
+      return "data first";
+    return "address and data together";
+  endfunction
+
+  // Build a STATUS write whose address and data go out in the given order
+  function automatic axi_request status_write(int order, bit [31:0] data, bit [3:0] strobe = 4'hF);
+    axi_request request;
+    request = new(1, REG_STATUS, data, strobe);
+    request.epoch = model.epoch;
+    request.address_delay = (order == ORDER_DATA_FIRST) ? 2 : 0;
+    request.data_delay = (order == ORDER_ADDRESS_FIRST) ? 2 : 0;
+    return request;
+  endfunction
+
+  task automatic wait_until(longint when);
+    if (cycle > when)
+      fail($sformatf("step planned for cycle %0d reached at cycle %0d", when, cycle));
+    while (cycle < when)
+      @(tick);
+  endtask
+
+  // First cfg_clk edge at least some cycles ahead
+  function automatic longint cfg_edge_ahead(int cycles);
+    longint ahead;
+    ahead = sampled_phase ? cycle : cycle + 1;
+    while (ahead < cycle + cycles)
+      ahead += 2;
+    return ahead;
+  endfunction
+
+  // Take the steps of one case at their planned cycles, skipping those planned at -1.
+  // Each step acts after the edge of its cycle, as the drivers do. The master keeps its
+  // outputs for one more cfg_clk cycle when the configuration reset is asserted, as a
+  // master reset with the block on the same edge would.
+  task automatic run_plan(axi_request write, longint write_at, longint offer_at, longint cfg_reset_at,
+                          longint core_reset_at);
+    longint last;
+    last = write_at;
+    if (offer_at > last)
+      last = offer_at;
+    if (cfg_reset_at >= 0 && cfg_reset_at + 1 > last)
+      last = cfg_reset_at + 1;
+    if (core_reset_at > last)
+      last = core_reset_at;
+    if ((write_at >= 0 && write_at < cycle) || (offer_at >= 0 && offer_at < cycle) ||
+        (cfg_reset_at >= 0 && cfg_reset_at < cycle) || (core_reset_at >= 0 && core_reset_at < cycle))
+      fail($sformatf("case planned from a cycle before %0d", cycle));
+    while (1) begin
+      if (cycle == write_at)
+        axi.write_queue.push_back(write);
+      if (cycle == offer_at)
+        send($urandom % 2, bad_command());
+      if (cycle == cfg_reset_at) begin
+        cfg_rst_request = 0;
+        axi.drive_in_reset = 1;
+      end
+      if (cycle == cfg_reset_at + 1)
+        axi.drive_in_reset = 0;
+      if (cycle == core_reset_at)
+        rst_request = 0;
+      if (cycle >= last)
+        break;
+      @(tick);
+    end
+  endtask
+
+  // Let the last command dispatch, so that the model can place the next one
+  task automatic wait_dispatch_idle();
+    wait_cycles(DISPATCH_LATENCY);
+    if (!model.dispatch_predictable())
+      fail("queues not idle, so the model cannot place a dispatch");
+  endtask
+
+  // Bring BAD_OPCODE to a value with a bad opcode or a clear
+  task automatic set_bad_opcode(bit value);
+    wait_dispatch_idle();
+    if (model.bad_opcode_after(cycle) == value)
+      return;
+    if (value) begin
+      send($urandom % 2, bad_command());
+      wait_sent();
+      wait_cycles(DISPATCH_LATENCY + 1);
+    end
+    else
+      reg_write(REG_STATUS, 32'h0000_0010);
+  endtask
+
+  task automatic expect_bad_opcode(string what);
+    bit [31:0] data;
+    bit expected;
+    expected = model.bad_opcode_after(cycle);
+    reg_read(REG_STATUS, data);
+    if (data[4] != expected)
+      fail($sformatf("%s: STATUS.BAD_OPCODE reads %0b, expected %0b", what, data[4], expected));
+  endtask
+
+  function automatic void expect_interrupt(bit value, string what);
+    if (sampled_irq != value)
+      fail($sformatf("%s: cfg_irq %0b, expected %0b", what, sampled_irq, value));
+  endfunction
+
+  // Check cfg_irq as registered at the write's response edge and at the next cfg_clk edge
+  task automatic expect_interrupt_step(axi_request request, bit at_response, bit later, string what);
+    if (request.response_cycle < 0) begin
+      fail($sformatf("%s: no response", what));
+      return;
+    end
+    wait_until(request.response_cycle + 2);
+    expect_interrupt(at_response, {what, ", at the response edge"});
+    wait_until(request.response_cycle + 3);
+    expect_interrupt(later, {what, ", one cfg_clk edge later"});
+  endtask
+
+  task automatic write_expect_step(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, bit at_response,
+                                   bit later, string what);
+    axi_request request;
+    request = write_request(address, data, strobe);
+    axi_wait(request, what);
+    if (request.response != RESP_OKAY)
+      fail($sformatf("%s: response %0d", what, request.response));
+    expect_interrupt_step(request, at_response, later, what);
+  endtask
+
+  // Measure when the response of a write rises, so that each case can be placed
+  task automatic measure_response_delay();
+    axi_request request;
+    longint start;
+    longint taken;
+    for (int order = 0; order < 3; order++) begin
+      start = cfg_edge_ahead(2);
+      request = status_write(order, 32'h0000_0000);
+      run_plan(request, start, -1, -1, -1);
+      axi_wait(request, "STATUS write");
+      taken = request.address_cycle > request.data_cycle ? request.address_cycle : request.data_cycle;
+      response_delay[order] = request.response_cycle - start;
+      if (order == 0)
+        model.write_latency = request.response_cycle - taken;
+      else if (request.response_cycle - taken != model.write_latency)
+        fail("response delay depends on the order of write address and data");
+      $display("[%0d] %s from cycle %0d: address taken at %0d, data at %0d, response at %0d", cycle,
+               order_name(order), start, request.address_cycle, request.data_cycle, request.response_cycle);
+    end
+  endtask
+
+  // Set BAD_OPCODE, then build a clear and find the cfg_clk edges at which it will start
+  // and at which its response will rise
+  task automatic prepare_clear(int order, bit starting, output axi_request request, output longint start,
+                               output longint clear_edge);
+    set_bad_opcode(starting);
+    start = cfg_edge_ahead(DISPATCH_LATENCY + 4);
+    clear_edge = start + response_delay[order];
+    request = status_write(order, 32'h0000_0010);
+  endtask
+
+  // Clear BAD_OPCODE with a bad opcode dispatched a number of cycles from the clear's edge
+  task automatic clear_near_dispatch(int order, int offset, bit starting);
+    axi_request request;
+    longint start;
+    longint clear_edge;
+    longint dispatch;
+    prepare_clear(order, starting, request, start, clear_edge);
+    run_plan(request, start, clear_edge + offset - DISPATCH_LATENCY - 1, -1, -1);
+    axi_wait(request, "STATUS clear");
+    wait_cycles(DISPATCH_LATENCY + 2);
+    dispatch = model.last_bad_dispatch;
+    $display("[%0d] BAD_OPCODE %0b, clear at %0d, bad opcode dispatched at %0d: expected %0b", cycle, starting,
+             request.response_cycle, dispatch, model.bad_opcode_after(cycle));
+    if (dispatch < 0 || request.response_cycle < 0)
+      fail("clear or dispatch not placed");
+    else if (dispatch - request.response_cycle >= -2 && dispatch - request.response_cycle <= 2)
+      offset_reached[order][dispatch - request.response_cycle + 2] = 1;
+    expect_bad_opcode($sformatf("dispatch %0d cycles from the clear", dispatch - request.response_cycle));
+  endtask
+
+  // Put the first edge of a configuration reset some cycles from the edge at which a
+  // clear would complete, then offer a CONTROL write and a STATUS read in the first
+  // cycle after the reset. A bad opcode is dispatched at the given offset, if any.
+  task automatic cfg_reset_near_clear(int order, int reset_offset, bit starting, bit dispatched, int offset);
+    axi_request request;
+    axi_request read;
+    axi_request enable;
+    longint start;
+    longint clear_edge;
+    prepare_clear(order, starting, request, start, clear_edge);
+    run_plan(request, start, dispatched ? clear_edge + offset - DISPATCH_LATENCY - 1 : -1,
+             clear_edge + reset_offset - 2, -1);
+
+    // hold the reset for three cfg_clk edges
+    wait_until(clear_edge + reset_offset + 4);
+    cfg_rst_request = 1;
+    read = read_request(REG_STATUS);
+    enable = write_request(REG_CONTROL, 32'h9);
+    axi_wait(read, "STATUS after configuration reset");
+    axi_wait(enable, "CONTROL after configuration reset");
+    if (!request.aborted || request.response_cycle >= 0)
+      fail($sformatf("clear cut by configuration reset answered at cycle %0d", request.response_cycle));
+    $display("[%0d] %s, BAD_OPCODE %0b, reset from %0d, clear due at %0d, dispatch at %0d: expected %0b, read %0b",
+             cycle, order_name(order), starting, clear_edge + reset_offset, clear_edge,
+             dispatched ? model.last_bad_dispatch : -1, model.bad_opcode_after(cycle), read.read_data[4]);
+    if (read.read_data[4] != model.bad_opcode_after(cycle))
+      fail("STATUS.BAD_OPCODE after a clear cut by configuration reset");
+    expect_interrupt_step(enable, 0, model.bad_opcode_after(cycle),
+                          "IRQ_EN_BAD_OPCODE set after configuration reset");
+  endtask
+
+  // Start a clear at write_at, assert the core reset at reset_at for some cycles, and
+  // offer a bad opcode a number of cycles after the release, or none when negative.
+  task automatic core_reset_near_clear(axi_request request, longint write_at, longint reset_at, int length,
+                                       int offer_delay);
+    longint released;
+    run_plan(request, write_at, -1, -1, reset_at);
+    wait_until(reset_at + length);
+    rst_request = 1;
+    released = cycle;
+    if (offer_delay >= 0) begin
+      wait_cycles(offer_delay);
+      send($urandom % 2, bad_command());
+    end
+    axi_wait(request, "clear across core reset");
+    wait_sent();
+    wait_cycles(DISPATCH_LATENCY + 2);
+    $display("[%0d] reset from %0d to %0d, clear at %0d, dispatch at %0d: expected %0b", cycle, reset_at + 1,
+             released, request.response_cycle, offer_delay >= 0 ? model.last_bad_dispatch : -1,
+             model.bad_opcode_after(cycle));
+    expect_bad_opcode("clear across core reset");
+    wait_walk();
+  endtask
+
+  task automatic test_bad_opcode();
+    axi_request request;
+    axi_request read;
+    longint start;
+    longint clear_edge;
+    longint released;
+    int offer_delays [5] = '{-1, 0, 3, 4, 5};
+
+    if (!model.release_1_1) begin
+      fail("test bad_opcode needs +release=1.1");
+      return;
+    end
+
+    case_begin("IRQ_EN_BAD_OPCODE read, write and strobes");
+    reg_expect(REG_CONTROL, 32'h7, 32'hFFFF_FFFF, "CONTROL after programming");
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(REG_CONTROL, 32'hF, 32'hFFFF_FFFF, "CONTROL with every bit written");
+    reg_write(REG_CONTROL, 32'h0000_0000, 4'b1110);
+    reg_expect(REG_CONTROL, 32'hF, 32'hFFFF_FFFF, "CONTROL after a write without strobe 0");
+    reg_write(REG_CONTROL, 32'h0000_0007, 4'b0001);
+    reg_expect(REG_CONTROL, 32'h7, 32'hFFFF_FFFF, "CONTROL with IRQ_EN_BAD_OPCODE cleared");
+    reg_expect(REG_STATUS, 0, 32'h1F, "STATUS before any bad opcode");
+    measure_response_delay();
+    case_end();
+
+    case_begin("IRQ_EN_BAD_OPCODE on and off beside the fence terms");
+    set_bad_opcode(1);
+    expect_bad_opcode("bad opcode dispatched");
+    expect_interrupt(0, "IRQ_EN_BAD_OPCODE clear");
+    write_expect_step(REG_CONTROL, 32'hF, 4'hF, 0, 1, "IRQ_EN_BAD_OPCODE set");
+    write_expect_step(REG_CONTROL, 32'h7, 4'hF, 1, 0, "IRQ_EN_BAD_OPCODE cleared");
+    reg_write(REG_CONTROL, 32'hF);
+    send(0, fence_command(2, retired(2)));
+    wait_issued_fences(0, 400, "graphics fence");
+    wait_cycles(4);
+    expect_interrupt(1, "graphics fence and bad opcode");
+    write_expect_step(REG_STATUS, 32'h10, 4'hF, 1, 1, "clear with a graphics fence not acknowledged");
+    write_expect_step(REG_FENCE_ACK_GFX, model.fences_seen[0], 4'hF, 1, 0, "graphics fence acknowledged");
+    set_bad_opcode(1);
+    send(1, fence_command(9, retired(9)));
+    wait_issued_fences(1, 400, "async fence");
+    wait_cycles(4);
+    write_expect_step(REG_FENCE_ACK_ASYNC, model.fences_seen[1], 4'hF, 1, 1,
+                      "async fence acknowledged with BAD_OPCODE set");
+    write_expect_step(REG_STATUS, 32'h10, 4'hF, 1, 0, "clear with every fence acknowledged");
+    case_end();
+
+    case_begin("STATUS writes without strobe 0 or bit 4, then the clear");
+    reg_write(REG_CONTROL, 32'h9);
+    set_bad_opcode(1);
+    wait_cycles(4);
+    write_expect_step(REG_STATUS, 32'hFFFF_FFFF, 4'b1110, 1, 1, "write without strobe 0");
+    expect_bad_opcode("write without strobe 0");
+    write_expect_step(REG_STATUS, 32'hFFFF_FFEF, 4'b1111, 1, 1, "write of bit 4 as 0");
+    expect_bad_opcode("write of bit 4 as 0");
+    write_expect_step(REG_STATUS, 32'h0000_0010, 4'b0001, 1, 0, "clear with strobe 0 alone");
+    expect_bad_opcode("after the clear");
+    case_end();
+
+    // Each clear meets a bad opcode dispatched from two cycles before its edge to two after.
+    for (int order = 0; order < 3; order++) begin
+      case_begin($sformatf("clear against a bad opcode, %s", order_name(order)));
+      reg_write(REG_CONTROL, 32'h9);
+      for (int starting = 0; starting < 2; starting++)
+        for (int offset = -2; offset <= 2; offset++)
+          clear_near_dispatch(order, offset, starting);
+      for (int offset = -2; offset <= 2; offset++)
+        if (!offset_reached[order][offset + 2])
+          fail($sformatf("no bad opcode dispatched %0d cycles from a clear", offset));
+      case_end();
+    end
+
+    case_begin("configuration reset keeps BAD_OPCODE, access in the first cycle after it");
+    reg_write(REG_CONTROL, 32'h9);
+    set_bad_opcode(1);
+    wait_cycles(4);
+    expect_interrupt(1, "before configuration reset");
+    cfg_reset_pulse(3);
+    read = read_request(REG_STATUS);
+    request = write_request(REG_CONTROL, 32'h9);
+    axi_wait(read, "STATUS in the first cycle after configuration reset");
+    axi_wait(request, "CONTROL in the first cycle after configuration reset");
+    $display("[%0d] first accesses taken at cycles %0d and %0d", cycle, read.address_cycle, request.address_cycle);
+    if (!read.read_data[4])
+      fail("configuration reset cleared BAD_OPCODE");
+    expect_interrupt_step(request, 0, 1, "IRQ_EN_BAD_OPCODE set after configuration reset");
+    write_expect_step(REG_STATUS, 32'h10, 4'hF, 1, 0, "clear after configuration reset");
+    case_end();
+
+    for (int order = 0; order < 3; order++) begin
+      case_begin($sformatf("configuration reset at the edge of the clear, %s", order_name(order)));
+      reg_write(REG_CONTROL, 32'h9);
+      cfg_reset_near_clear(order, 0, 1, 0, 0);
+      cfg_reset_near_clear(order, -2, 1, 0, 0);
+      if (order == ORDER_ADDRESS_FIRST)
+        cfg_reset_near_clear(order, -4, 1, 0, 0);
+      if (order == ORDER_TOGETHER) begin
+        cfg_reset_near_clear(order, 0, 0, 1, -1);
+        cfg_reset_near_clear(order, 0, 0, 1, 0);
+        cfg_reset_near_clear(order, 2, 1, 0, 0);
+        cfg_reset_near_clear(order, 2, 0, 1, 1);
+      end
+      case_end();
+    end
+
+    case_begin("core reset clears BAD_OPCODE, accesses in the first cycle after it");
+    reg_write(REG_CONTROL, 32'h9);
+    set_bad_opcode(1);
+    wait_cycles(4);
+    expect_interrupt(1, "before core reset");
+    rst_request = 0;
+    wait_cycles(8);
+    expect_interrupt(1, "cfg_irq held in core reset");
+    rst_request = 1;
+    wait_cycles(4);
+    expect_interrupt(0, "cfg_irq after core reset");
+    expect_bad_opcode("after core reset");
+    wait_walk();
+    rst_request = 0;
+    wait_cycles(6);
+    rst_request = 1;
+    released = cycle;
+    send($urandom % 2, bad_command());
+    request = write_request(REG_STATUS, 32'h10);
+    axi_wait(request, "clear at the first cfg_clk edge after core reset");
+    wait_cycles(DISPATCH_LATENCY + 2);
+    $display("[%0d] released at %0d, bad opcode taken at %0d and dispatched at %0d, clear at %0d", cycle, released,
+             command_taken_cycle[0] > command_taken_cycle[1] ? command_taken_cycle[0] : command_taken_cycle[1],
+             model.last_bad_dispatch, request.response_cycle);
+    expect_bad_opcode("bad opcode and clear in the first cycles after core reset");
+    wait_walk();
+    case_end();
+
+    // The first reset falls after the write address is taken, and the second before the
+    // write is offered. The data follows after the release, so bad opcodes can be
+    // dispatched before the clear.
+    for (int written_in_reset = 0; written_in_reset < 2; written_in_reset++) begin
+      case_begin(written_in_reset ? "clear written in core reset" :
+                 "core reset while a clear waits for its response");
+      reg_write(REG_CONTROL, 32'h9);
+      foreach (offer_delays[i]) begin
+        set_bad_opcode(1);
+        start = cfg_edge_ahead(DISPATCH_LATENCY + 4);
+        request = status_write(i == 0 ? ORDER_TOGETHER : ORDER_ADDRESS_FIRST, 32'h0000_0010);
+        if (written_in_reset)
+          core_reset_near_clear(request, start + 4, start, 10, offer_delays[i]);
+        else begin
+          if (i > 0)
+            request.data_delay = 4;
+          core_reset_near_clear(request, start, start + 2, 10, offer_delays[i]);
+        end
+      end
+      case_end();
+    end
+
+    case_begin("core reset after the clear");
+    reg_write(REG_CONTROL, 32'h9);
+    prepare_clear(ORDER_TOGETHER, 0, request, start, clear_edge);
+    run_plan(request, start, clear_edge - DISPATCH_LATENCY, -1, clear_edge + 4);
+    wait_cycles(8);
+    expect_interrupt(1, "cfg_irq held in core reset after the clear");
+    rst_request = 1;
+    wait_cycles(4);
+    expect_interrupt(0, "cfg_irq after core reset");
+    expect_bad_opcode("core reset after the clear");
+    wait_walk();
+    case_end();
+
+    program_bases(3'b111);
+  endtask
+
   // Run
 
   initial begin : main
@@ -2054,8 +2504,13 @@ module tme_tb;
     seed = 1;
     if ($value$plusargs("seed=%d", seed))
       ;
+    if (!$value$plusargs("release=%s", release_name))
+      release_name = "1.0";
+    if (release_name != "1.0" && release_name != "1.1")
+      fail($sformatf("unknown release %s", release_name));
+    model.release_1_1 = release_name == "1.1";
     void'($urandom(seed));
-    $display("[0] test %s, seed %0d", test_name, seed);
+    $display("[0] test %s, seed %0d, release %s", test_name, seed, release_name);
 
     // power up
     power_up();
@@ -2075,6 +2530,7 @@ module tme_tb;
       "fences": test_fences();
       "registers": test_registers();
       "stress": test_stress();
+      "bad_opcode": test_bad_opcode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -169,6 +169,7 @@ package tme_tb_pkg;
     bit [31:0] read_data;
     longint address_cycle;
     longint data_cycle;
+    longint response_cycle;
     longint done_cycle;
     int epoch;
 
@@ -187,6 +188,7 @@ package tme_tb_pkg;
       read_data = 0;
       address_cycle = -1;
       data_cycle = -1;
+      response_cycle = -1;
       done_cycle = -1;
       epoch = 0;
     endfunction
@@ -200,6 +202,8 @@ package tme_tb_pkg;
     axi_request write_active;
     axi_request read_active;
     axi_request finished [$];
+    axi_request answered [$];
+    axi_request dropped [$];
     bit address_sent;
     bit data_sent;
     bit read_sent;
@@ -212,6 +216,7 @@ package tme_tb_pkg;
     bit drive_in_reset;
     int errors;
     longint cycle;
+    longint previous_edge;
 
     // outputs
     bit awvalid;
@@ -249,6 +254,7 @@ package tme_tb_pkg;
       drive_in_reset = 0;
       errors = 0;
       cycle = 0;
+      previous_edge = 0;
       awvalid = 0;
       awaddr = 0;
       wvalid = 0;
@@ -283,6 +289,7 @@ package tme_tb_pkg;
       if (write_active != null && !drive_in_reset) begin
         write_active.aborted = 1;
         write_active.done = 1;
+        dropped.push_back(write_active);
         write_active = null;
       end
       if (read_active != null && !drive_in_reset) begin
@@ -295,6 +302,7 @@ package tme_tb_pkg;
     // Sample the slave at a cfg_clk edge
     function void sample(longint now, bit in_reset, bit awready, bit wready, bit bvalid, bit [1:0] bresp,
                          bit arready, bit rvalid, bit [31:0] rdata, bit [1:0] rresp);
+      previous_edge = cycle;
       cycle = now;
 
       // hold everything in reset
@@ -322,6 +330,13 @@ package tme_tb_pkg;
       last_rready = rready;
       last_rdata = rdata;
       last_rresp = rresp;
+
+      // note the response, which rose at the previous cfg_clk edge
+      if (bvalid && write_active != null)
+        if (write_active.response_cycle < 0) begin
+          write_active.response_cycle = previous_edge;
+          answered.push_back(write_active);
+        end
 
       // write channel
       if (bvalid && (write_active == null || !address_sent || !data_sent))

@@ -181,3 +181,83 @@ Second review
        was sized from that result (run record "Power grid for static
        drop within 2.7%"), and the release run reads 2.31% on VDD and 2.23% on
        VSS.
+
+Change review
+=============
+
+The bad-opcode interrupt of release 1.1 and the timing models of release
+1.0.1 were reviewed with the requirements, the plan, the interface
+specification and the configuration and sequencer RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A netlist patch that copies the changed cones and sweeps the old ones
+       removes released cells, such as the two 16-bit compares behind
+       ``cfg_irq``, which ``[frozen]`` placement counts as a failure, and it
+       touches about a hundred nets.
+     - serious
+     - The patch works at the changed registers' inputs and keeps the
+       released cones: the old D of ``cfg_irq`` ORed with the new term, the
+       ``BAD_OPCODE`` feedback through the clear, and ``CONTROL`` bit 3 into
+       the read multiplexer under its own decode.
+     - ``flow/scripts/eco_1_1.tcl`` adds 18 cells and removes none. The
+       sign-off of the release 1.1 configuration with ``[frozen]`` placement,
+       ``cells_removed`` and ``nets_rerouted`` is listed in the release
+       notes, with what is still open.
+   * - E2
+     - With the ``RETIRE_CLEAR`` scheme the clear acts two core cycles after
+       ``cfg_bvalid`` rises, so a bad opcode dispatched in those cycles is
+       erased and software reads 0 for an error that came after the write
+       was answered.
+     - serious
+     - The sequencer takes the clear from the write decode, qualified by
+       ``cfg_phase``, so it acts at the edge at which ``cfg_bvalid`` rises.
+       A bad opcode dispatched in the cycle that ends at that edge wins.
+     - ``+test=bad_opcode +release=1.1`` (a bad opcode dispatched in each
+       core cycle from two before that edge to two after it, with the write
+       address and data in each order).
+   * - E3
+     - Five hours cannot hold the 1.1 release run if the 1.0 views, sign-off
+       and checks stay in its chain.
+     - serious
+     - ``make signoff-1.1`` builds the 1.0 stages and ECO it starts from and
+       leaves out the 1.0 views and sign-off. ``--release`` runs beside the
+       project's checks, within five and a half hours.
+     - The release run of 1.1, which is not made yet.
+   * - E4
+     - An early and a late model read with a plain ``read_liberty`` serve
+       minimum and maximum delays from the file read last. Read after the
+       late model, the early one makes output setup optimistic, and read
+       before it, it is dropped. No warning is given.
+     - serious
+     - The integration notes give the ``-max`` and ``-min`` reads, the early
+       models sit in ``views/early/``, and the view check reads each pair as
+       the notes say.
+     - ``make check-views`` and its bad cases (the pair read plainly in
+       either order fails), run record "Timing models with early
+       clock-to-output" and the 1.0.1 release run.
+   * - E5
+     - The ``except`` list of ``[frozen]`` names new cells that match no
+       change, so the check fails, and a released cell upsized by the repair
+       moves.
+     - minor
+     - ``except`` names only what the check reports as changed. The repair
+       may buffer only the nets that the change touched, and the ECO stops
+       if a released cell moved.
+     - The sign-off of the release 1.1 configuration.
+   * - E6
+     - ``cfg_rst_n`` falling in the write's cycle drops the response while the
+       clear still acts.
+     - minor
+     - The interface specification says what the clear does under each
+       reset.
+     - ``+test=bad_opcode +release=1.1`` (each reset alone around the
+       write).

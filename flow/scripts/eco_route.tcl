@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-foreach {name value} [list eco_route_nets {} eco_route_restore 1 eco_route_args {} \
+foreach {name value} [list eco_route_nets {} eco_route_restore 1 eco_route_repair 1 eco_route_args {} \
                         eco_route_report [file join [pwd] eco_route_drc.rpt]] {
   if {![info exists ::$name]} {
     set ::$name $value
@@ -108,60 +108,101 @@ puts "eco_route: $destroyed wires of changed nets destroyed"
 set layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]-[[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 set_routing_layers -signal $layers -clock $layers
 set_global_routing_layer_adjustment $layers 0.25
-set held {}
-dict for {name net} $changed {
-  foreach iterm [lrange [$net getITerms] 1 end] {
-    lappend held $iterm $net
-    $iterm disconnect
+
+proc eco_route_global {nets} {
+  set held {}
+  foreach net $nets {
+    foreach iterm [lrange [$net getITerms] 1 end] {
+      lappend held $iterm $net
+      $iterm disconnect
+    }
   }
+  global_route -start_incremental
+  foreach {iterm net} $held {
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion -verbose
 }
-global_route -start_incremental
-foreach {iterm net} $held {
-  $iterm connect $net
-}
-global_route -end_incremental -allow_congestion -verbose
+eco_route_global [dict values $changed]
 
 # Route in detail around the kept wires
 # The router's own pin access, run again with the kept wires in place, can find no access
 # point on a kept pin that has one in the database. The database's access points are
 # therefore used whenever every pin of a changed net has one.
-set missing 0
-dict for {name net} $changed {
-  foreach iterm [$net getITerms] {
-    if {![llength [$iterm getPrefAccessPoints]]} {
-      incr missing
+proc eco_route_detailed {} {
+  set missing 0
+  dict for {name net} $::eco_route_changed {
+    foreach iterm [$net getITerms] {
+      if {![llength [$iterm getPrefAccessPoints]]} {
+        incr missing
+      }
     }
   }
-}
-set pin_access_args {}
-if {!$missing} {
-  set pin_access_args -no_pin_access
-}
-puts "eco_route: $missing pins of changed nets without an access point"
-set route_start [clock seconds]
-set route_log [file rootname $::eco_route_report].log
-set route_args [list -output_drc $::eco_route_report -verbose 1 {*}$pin_access_args {*}$::eco_route_args]
+  set pin_access_args {}
+  if {!$missing} {
+    set pin_access_args -no_pin_access
+  }
+  puts "eco_route: $missing pins of changed nets without an access point"
+  set route_log [file rootname $::eco_route_report].log
+  set route_args [list -output_drc $::eco_route_report -verbose 1 {*}$pin_access_args {*}$::eco_route_args]
 
-# Reroute the nets of kept pins that lost their access point
-# DRT-1231 stops the router on a kept pin with no access point. That pin's net is moved to the
-# changed nets, its wire destroyed, and the route run again, at most three times.
-for {set attempt 1} {[catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {incr attempt} {
-  set file [open $route_log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read $file]]
-  close $file
-  if {![llength $pins] || $attempt > 3} {
-    error "eco_route: detailed route failed: $message"
-  }
-  foreach {line pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    puts "eco_route: DRT-1231 on $pin, net [$net getName] rerouted"
-    dict set changed [$net getName] $net
-    dict unset kept [$net getName]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  # Reroute the nets of kept pins that lost their access point
+  # DRT-1231 stops the router on a kept pin with no access point. That pin's net is moved to
+  # the changed nets, its wire destroyed, and the route run again, at most three times.
+  for {set attempt 1} {[catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {incr attempt} {
+    set file [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read $file]]
+    close $file
+    if {![llength $pins] || $attempt > 3} {
+      error "eco_route: detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set net [[$::block findITerm $pin] getNet]
+      puts "eco_route: DRT-1231 on $pin, net [$net getName] rerouted"
+      eco_route_change $net
     }
   }
+  set file [open $::eco_route_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $violations
 }
+
+# Move a kept net to the changed ones and destroy its wire
+proc eco_route_change {net} {
+  dict set ::eco_route_changed [$net getName] $net
+  dict unset ::eco_route_kept [$net getName]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set route_start [clock seconds]
+set ::eco_route_changed $changed
+set ::eco_route_kept $kept
+set ::eco_route_violations [eco_route_detailed]
+
+# Route the nets of the remaining violations again, once
+# Violations left around the new cells involve their nets and the kept nets beside them. Each
+# such net gets a new global route, which sees the new cells, and a new detailed route.
+if {$::eco_route_violations && $::eco_route_repair} {
+  set file [open $::eco_route_report]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+  close $file
+  set repair {}
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      eco_route_change $net
+      lappend repair $net
+    }
+  }
+  puts "eco_route: $::eco_route_violations violations, [llength $repair] of their nets routed again"
+  eco_route_global $repair
+  set ::eco_route_violations [eco_route_detailed]
+}
+set changed $::eco_route_changed
+set kept $::eco_route_kept
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 set file [open $::eco_route_report]
 set ::eco_route_violations [regexp -all -line {^\s*violation type:} [read $file]]

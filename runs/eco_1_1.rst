@@ -1,0 +1,76 @@
+=====================================
+Bad-opcode ECO on the released block
+=====================================
+
+Release 1.1 adds the bad-opcode interrupt as an ECO on the released database
+(``flow/eco_1_1.mk``). These runs started from the ECO database of the release
+run of 6df9f6f, which equals that of release 1.0, with 4 threads, from the
+working tree of the commits named below. Each step was run by hand in the
+flow's environment, as ``make eco-1.1`` runs it.
+
+Netlist edit and placement
+==========================
+
+``flow/scripts/eco_1_1.tcl`` finds each changed register by name and its D
+cone by structure, and adds 18 cells: the ``CONTROL`` bit 3 register (a scan
+flop like bit 2) with a copy of bit 2's next-state gates, the word-1 read
+term ORed in front of read-data bit 3, a decode of a ``STATUS`` write beside
+``CONTROL``'s own, the clear (a NOR4 of that decode, data bit 4, the
+configuration reset and ``cfg_phase``) ORed into the ``BAD_OPCODE``
+feedback, and the third interrupt term ORed in front of ``cfg_irq``. No
+released cell is removed. The new register takes the leaf
+``clknet_3_3__leaf_cfg_clk_regs``, 3.6 um from its buffer, and sits in the
+scan chain between bits 2 and 1 of ``CONTROL``, inside the ``cfg_clk``
+segment. Every released cell stays locked while ``detailed_placement``
+legalizes the new ones.
+
+.. code-block:: text
+
+   eco_1_1: placed slow setup worst     99.3 ps  u_cfg.cfg_rdata[3]$_SDFFCE_PN0P_/D
+   eco_1_1: placed fast hold  worst   -104.9 ps  u_cfg.cfg_irq$_DFF_P_/D
+
+The fast-corner hold figure of that two-corner session is pessimistic,
+because ``cfg_clk`` takes the slow latency up to its gate there. The hold step
+(``flow/scripts/eco_1_1_hold.tcl``) therefore loads the fast corner alone,
+holds ``scan_en`` at 0 and lets ``repair_timing -hold`` buffer the touched
+nets only:
+
+.. code-block:: text
+
+   eco_1_1: before   hold    -14.8 ps  u_cfg.cfg_irq$_DFF_P_/D
+   eco_1_1: repaired hold     30.0 ps  u_cfg.cfg_irq$_DFF_P_/D
+   eco_1_1: 1 delay cells added
+
+Incremental route
+=================
+
+``flow/scripts/eco_1_1_route.tcl`` routes with ``flow/scripts/eco_route.tcl``
+(run record "Kept wires in an incremental ECO route"), which reroutes only the
+nets whose pins changed. No session of the ECO extracts parasitics, so no
+kept wire had to be copied back.
+
+The first attempt, with the scripts as first written, changed 47 nets. The router's pin access stopped it twice with
+DRT-1231 on scan-enable pins of released cells far from the change
+(``u_matcher.fill_hit_entry[24]$_DFF_P_/SE``, then
+``u_tags.link[9].entry[0].report[34]$_DFF_P_/SE``), and each time the route
+started again with that net added. It then ran all 64 iterations:
+
+.. code-block:: text
+
+   eco_route: 49 nets rerouted, 60017 of 60062 kept wires equal to the starting database, 45 changed by the router
+   eco_route: 163 router violations, detailed route 96.8 min, 98.2 min in all
+
+Every violation lies between x = 3 and 21 um and y = 33 and 37 um, where the
+new cells sit packed at the mean of their fan-in among the configuration
+registers near the west pin edge. They are shorts (73), end-of-line keep-out
+and spacing (54), corner spacing (24) and metal spacing (9) between the new
+nets and the released nets beside them, on M2 to M4. The cell density there is
+40 to 70%, and the pin density up to 96 pins per 2.16 um bin against a median
+of 51.
+
+The second attempt keeps two free sites beside each new cell, routes from the
+start the two scan-enable nets whose pins lost their access point and a third
+that lost it in the run of the record "Kept wires in an incremental ECO
+route" (``u_matcher.tag_a[48]$_DFF_P_/SE``),
+and, if violations remain, gives every net of the violation report a new
+global and detailed route once.

@@ -418,10 +418,11 @@ slack of every interface with the flat block. Inputs are compared with the
 flat figure without the common-path credit, which a top that launches from its
 own registers cannot take. Output hold is compared with the figure with the
 credit, which puts the reference register at its early arrival, as the
-integration SDC states. In the run record "Timing models with early
-clock-to-output", every pair agreed with the flat block within 1.3 ps in
-setup, 1.8 ps in input hold and 0.7 ps in output hold, in each mode and
-corner.
+integration SDC states. In the release run of 1.0.1 (run record "Release run
+of d1249e0"), every pair agreed with the flat block within 1.3 ps in setup,
+1.8 ps in input hold and 0.7 ps in output hold, in each mode and corner. Read
+alone, the late models of release 1.0 read output hold 28.5 to 103.7 ps
+optimistic.
 
 Technology-derivation script
 ----------------------------
@@ -438,7 +439,8 @@ apply to the GDS.
 Status
 ======
 
-The block is signed off (SIGNOFF PASS in the release run of commit 6df9f6f).
+The block is signed off (SIGNOFF PASS in the release runs of commits 6df9f6f
+and d1249e0). The views of ``views/`` are those of release 1.0.1.
 These points concern integration:
 
 * The views in ``views/`` are those that the release run built from its ECO

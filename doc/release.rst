@@ -1,4 +1,53 @@
-===========
+========
+Releases
+========
+
+Each release of ``tme`` is one commit, made from a clean checkout of that
+commit with an empty build folder by one make target and then ``signoff run
+--release`` on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Make target
+     - What it hands off
+   * - 1.0
+     - 6df9f6f
+     - ``make signoff``
+     - the signed-off block, its abstract and late timing models
+   * - 1.0.1
+     - d1249e0
+     - ``make signoff``
+     - the same layout, with an early timing model beside each late one
+   * - 1.1
+     - not released
+     - ``make signoff-1.1``
+     - the bad-opcode interrupt as an ECO on the 1.0 layout
+
+Release 1.0.1
+=============
+
+Release 1.0.1 is commit d1249e0. It changes the hand-off views alone. The
+layout, the RTL, the constraints and the limits are those of release 1.0, and
+the late models are equal to those of 1.0 byte for byte. Each mode and corner
+now has an early model in ``views/early/``, which you read with
+``read_liberty -min`` beside the late one read with ``-max`` (Narbonne-TME
+integration notes, Timing models).
+
+From a clean checkout of d1249e0, one ``make signoff SIGNOFF_FLAGS=--record``
+built every stage, the ECO and the views and gave SIGNOFF PASS (28 passed,
+``lock`` not applicable there), and ``signoff run signoff/tme.toml
+--release`` on the same build gave SIGNOFF PASS (30 passed). The project's view check
+passed on all six pairs, within 1.3 ps in setup, 1.8 ps in input hold and
+0.7 ps in output hold of the flat block, and each of its five bad cases
+failed. The scan shift step of that make was stopped by mistake and run
+again on the same build, where it passed. The run is recorded in the run
+record "Release run of d1249e0". Commits after d1249e0 touch only ``runs/``,
+``doc/``, the README and the release 1.1 work, except ``signoff/pending``,
+whose view_output_hold row left once the release run had passed the pairs.
+
 Release 1.0
 ===========
 
@@ -13,7 +62,7 @@ row of the starting-utilization item left it because the item passed in the
 release run, and the row of the model output hold took that run's figure.
 
 Results
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +91,7 @@ Results
      - 30 of 30 (20 of 20 in control logic), 100% of lines, 98.3% of branches
 
 Views
-=====
+-----
 
 ``make views`` builds them from the ECO's database: the routed GDS, the
 abstract LEF, Liberty models for ``func`` and ``shift`` at SS, TT and FF (each
@@ -52,18 +101,16 @@ models are committed under ``views/``. In the release run they were equal to
 the ones built (sign-off ``rebuilt``, 7 of 7), and the abstract check passed.
 How you use them is described in the Narbonne-TME integration notes.
 
-Open items
-==========
+Open items of release 1.0
+-------------------------
 
 - Output hold read from the timing models is 28.5 to 103.7 ps optimistic,
-  because ``write_timing_model`` keeps the late clock-to-output delay only. The
-  view check fails on it in every model (``signoff/pending``,
-  view_output_hold). Time output hold at the partition on the flat netlist
-  with the SPEF. An early model of each corner would close it and is not
-  built.
+  because ``write_timing_model`` keeps the late clock-to-output delay only.
+  Release 1.0.1 closes it with an early model of each mode and corner.
 - The ECO destroys and reroutes every signal wire. With the untouched wires
-  kept, the router ended its first pass with 2,269,378 violations, and the
-  cause has not been found.
+  kept, the router ended its first pass with 2,269,378 violations. Their
+  cause, extraction in the routing session, was found later (run record
+  "Kept wires in an incremental ECO route").
 - The scan order by clock leaf makes the scan hop wire 3.3 times that of the
   stitched order.
 - The ECO session loads both corners at once, which makes its hold figure on

@@ -10,26 +10,29 @@ closed as one flat block on ASAP7 with a seven-layer stack (M1 to M7) at
 
 ![Routed tme after the ECO, 286.2 x 143.1 um](doc/images/tme_routed.png)
 
-**Sign-off: SIGNOFF PASS** (29 passed) in the release run: one
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 6df9f6f
-with an empty build folder, which built every stage to GDS, the ECO and the
-views, and then ran the sign-off command and the project's own checks
-(run record "Release run of 6df9f6f"). `signoff run signoff/tme.toml --release`
-on the same build also gave SIGNOFF PASS (30 passed), so commit 6df9f6f is
-release 1.0 (release notes in `doc/`). The four-state simulation, the scan
-shift, the targets check and the checks' bad inputs pass. In that run the view
-check failed on output hold of the timing models, which kept the late
-clock-to-output delay only. Each model now has an early model beside it, and
-the view check passes on the pairs (below). Release 1.0.1 hands off those
-views.
+**Sign-off: SIGNOFF PASS.** Release 1.0.1 is commit d1249e0: one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty
+build folder built every stage to GDS, the ECO and the views and gave
+SIGNOFF PASS (28 passed), and `signoff run signoff/tme.toml --release` on the
+same build gave SIGNOFF PASS (30 passed) (run record "Release run of d1249e0"). It hands
+off the layout of release 1.0 (commit 6df9f6f, run record "Release run of
+6df9f6f") with timing models that now time output hold within 0.7 ps of the
+flat block. The four-state simulation, the scan shift, the targets check, the
+view checks and the checks' bad inputs pass.
+
+| Release | Commit | Make target | Content |
+|---|---|---|---|
+| 1.0 | 6df9f6f | `make signoff` | the signed-off block, its abstract and late timing models |
+| 1.0.1 | d1249e0 | `make signoff` | the same layout, with an early timing model beside each late one |
+| 1.1 | not released | `make signoff-1.1` | the bad-opcode interrupt as an ECO on the 1.0 layout (in progress, below) |
 
 RTL freeze is declared at commit 4b8b093, the last change to `rtl/`. The
 outline is fixed with it: a 286.20 x 143.10 um die (40,955 um2, ratio 2:1) and
 a 284.04 x 140.94 um core at 52.0% starting utilization from the synthesized
 area. After freeze, a change asked for as an ECO goes in as a patch under
 `eco/`, to be applied to a copy, so that the frozen RTL and scripts still
-rebuild the database. No such change has been asked for, so neither `eco/` nor
-a make rule that applies its patches exists yet. Any other RTL change after
+rebuild the database. Release 1.1 is the first such change
+(`eco/1_1/rtl.patch`, applied by `make rtl-1.1`). Any other RTL change after
 freeze needs a reason from a report, a review or a failing test, named in its
 commit and in `doc/design_review.rst`. The physical hold and slew repair on
 the routed block (`make eco`) is a scripted stage of the flow and changes no
@@ -37,8 +40,9 @@ RTL.
 
 ## Targets and results
 
-Every figure below comes from the release run at commit 6df9f6f
-(run record "Release run of 6df9f6f") unless its row names another run.
+Every figure below comes from the release run at commit d1249e0
+(run record "Release run of d1249e0") unless its row names another run. The
+layout figures equal those of the release run at commit 6df9f6f.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -59,7 +63,7 @@ Every figure below comes from the release run at commit 6df9f6f
 | PTE rate | 4 a cycle | 4.000 (`FIGURE pte_per_cycle`) | sign-off `bench` |
 | Sweep | 64 cycles without reports | 64 (`FIGURE sweep_cycles`) | sign-off `bench` |
 | Mutants | at least 85%, 70% in control logic | 30 of 30, 20 of 20 in control logic | sign-off `mutants` |
-| Timing models | within 5 ps of the flat block | each pair of late and early models: setup within 1.3 ps, input hold 1.8 ps, output hold 0.7 ps (the 1.0 models alone read output hold 28.5 to 103.7 ps optimistic) | `make check-views`; run record "Timing models with early clock-to-output", on the build of the 6df9f6f release run |
+| Timing models | within 5 ps of the flat block | each pair of late and early models: setup within 1.3 ps, input hold 1.8 ps, output hold 0.7 ps (release 1.0's late models alone read output hold 28.5 to 103.7 ps optimistic) | `make check-views` |
 | CI time | aim of 20 minutes | 1,109 s (18 min 29 s), 5 of 5 steps | run record "CI time on a clean clone, run alone" (3004e87) |
 
 SRAM timing rests on typical-only views derated by 10%, so every SRAM path
@@ -69,15 +73,23 @@ figure is an estimate.
 
 Each timing model now comes as a pair, a late model for setup and an early
 model for hold, which you read with `read_liberty -max` and `-min`
-(integration notes, Timing models). The view check passes on every pair. The
-row view_output_hold stays in `signoff/pending` until a release run from a
-clean checkout has passed the pairs.
+(integration notes, Timing models). The release run of 1.0.1 passed the view
+check on every pair, so `signoff/pending` is empty.
+
+Release 1.1 (the bad-opcode interrupt) is built but not released. Its RTL
+patch, bench and reference model pass, and its ECO on the released block
+routes with 0 router violations, keeping all but 98 of the released block's
+60,111 signal nets' wires (run record "Bad-opcode ECO on the released
+block"). Its sign-off and release run are still to be made.
 
 These weaknesses are known and not fixed:
 
-- The ECO destroys and reroutes every signal wire, about 30 minutes of each
-  run. When the untouched wires were kept, the router ended its first pass
-  with 2,269,378 violations, and the cause has not been found.
+- The ECO of release 1.0 destroys and reroutes every signal wire, about 30
+  minutes of each run. The 2,269,378 violations it met with the untouched
+  wires kept came from extraction in the routing session, which rewrites
+  every wire and drops the router's patch shapes (run record "Kept wires in
+  an incremental ECO route"). `make eco` of 1.0 stays as released, and the
+  ECO of release 1.1 routes incrementally without extracting.
 - The scan order by clock leaf makes the scan hop wire 3.3 times that of the
   stitched order.
 - The ECO session loads both corners at once, which makes hold on `cfg_clk`

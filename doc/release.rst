@@ -120,3 +120,25 @@ Open items of release 1.0
   hold and slew) come from a routed ``clk`` spread of 89 ps at SS.
 - The SRAM views are typical only, so SRAM timing, power and drop are
   estimates.
+
+Release 1.1, in progress
+========================
+
+Release 1.1 adds the bad-opcode interrupt (``CONTROL.IRQ_EN_BAD_OPCODE``, a
+third ``cfg_irq`` term and a write-one-to-clear of ``STATUS.BAD_OPCODE``,
+Narbonne-TME interface specification, Bad-opcode interrupt) as an ECO on the
+layout of release 1.0. It is not released. What stands:
+
+- ``eco/1_1/rtl.patch`` is applied to a copy of ``rtl/`` by ``make rtl-1.1``,
+  and ``rtl/`` stays as released. The bench passes its eight runs on the
+  released RTL and nine, with ``+test=bad_opcode``, on the patched copy
+  (``+release=1.1``). Sign-off's ``bench``, ``coverage`` and ``mutants``
+  pass on the patched copy (``signoff run signoff/tme_1_1.toml --only
+  lock,design,bench,coverage,mutants``).
+- ``make eco-1.1`` edits the released database at the changed registers'
+  inputs (18 cells, none removed), repairs hold on the touched nets at the
+  fast corner and routes only the nets whose pins changed. Its route ends
+  with 0 router violations and keeps the wires of all but 98 signal nets
+  (run record "Bad-opcode ECO on the released block").
+- The sign-off of ``signoff/tme_1_1.toml`` on that database, the views of the
+  variant and the release run of ``make signoff-1.1`` are still to be made.

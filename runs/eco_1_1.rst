@@ -68,9 +68,72 @@ nets and the released nets beside them, on M2 to M4. The cell density there is
 40 to 70%, and the pin density up to 96 pins per 2.16 um bin against a median
 of 51.
 
-The second attempt keeps two free sites beside each new cell, routes from the
-start the two scan-enable nets whose pins lost their access point and a third
-that lost it in the run of the record "Kept wires in an incremental ECO
-route" (``u_matcher.tag_a[48]$_DFF_P_/SE``),
-and, if violations remain, gives every net of the violation report a new
-global and detailed route once.
+The second attempt (commit 6df4258) keeps two free sites beside each new
+cell, routes from the start the two scan-enable nets whose pins lost their
+access point and a third that lost it in the run of the record "Kept wires
+in an incremental ECO route" (``u_matcher.tag_a[48]$_DFF_P_/SE``), and, if
+violations remain, gives every net of the violation report a new global and
+detailed route once. The new cells moved by at most 0.4 um. The router's pin
+access found every pin this time, and its iterations converged without the
+second route:
+
+.. code-block:: text
+
+   eco_route: 50 nets changed, 60061 nets kept
+   eco_route: 0 kept wires copied back from the starting database
+   eco_route: 50 nets rerouted, 60013 of 60061 kept wires equal to the starting database, 48 changed by the router
+   eco_route: 0 router violations, detailed route 45.8 min, 47.4 min in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First attempt
+     - Second attempt
+   * - Nets changed by the edit
+     - 47
+     - 50 (3 scan-enable nets added)
+   * - Pin access stops (DRT-1231)
+     - 2
+     - 0
+   * - Violations after iterations 0, 1, 2, 3, 4, 5
+     - 419, then 163 from iteration 38 to 64
+     - 239, 26, 34, 3, 3, 0
+   * - Kept nets rerouted by the router
+     - 45
+     - 48
+   * - Router violations at the end
+     - 163
+     - 0
+   * - Wall time of the route step (4 threads)
+     - 98.2 min
+     - 47.4 min
+
+The four-state simulation of the final netlist then stopped in Icarus:
+
+.. code-block:: text
+
+   6_final.v:184873: error: 'eco_read_upper' has already been declared in this scope.
+
+The edit had given each new cell the name of the net that it drives, and
+Verilog gives cells and nets one name space. The cells now carry their kind
+as a suffix (``eco_read_upper_and4``), and a third run repeated every step
+from the edit. It gave the second run's figures to the last digit (50 nets
+rerouted, 48 kept nets changed by the router, 0 violations, detailed route
+45.8 min). Its steps took 3 min 43 s (edit), 1 min 50 s (hold), 48 min 14 s
+(route) and 2 min 51 s (final database and GDS) while other runs shared the
+machine. The GDS has no shape above M7.
+
+Checks of the ECO block
+=======================
+
+The project's own checks ran on the third run's database and netlist:
+
+.. code-block:: text
+
+   CHECK four_state PASS 0 unknown samples in 815 cycles
+   targets: PASS eight scan chains, each within 10% of the mean: lengths 1400 1400 1401 1399 1399 1399 1399 1399, mean 1399.5, widest 0.1% off
+   targets: PASS every scan port on a clk register, each cfg_clk segment between lockup latches: 8 chains, 593 cfg_clk registers in 1 segment
+   targets: PASS clk insertion delay at most 350 ps at every corner: slow 332.8 ps
+   targets: PASS cfg_clk insertion delay at most 420 ps at every corner: slow 352.6 ps
+   CHECK targets PASS 9 targets met

@@ -116,3 +116,58 @@ reason = "no writable register holds bits 31:28"
 what = "unread_input"
 names = ["cmd_data[15]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]", "cmd_data[126]", "cmd_data[127]"]
 reason = "reserved bits of the command word, which every command ignores"
+
+# hand-off views of release 1.1: the committed abstract and timing models against those that make views built
+[[rebuilt]]
+committed = "views/1_1/tme.lef"
+built = "build/views_1_1/lef/tme.lef"
+
+[[rebuilt]]
+committed = "views/1_1/tme_func_ss.lib"
+built = "build/views_1_1/lib/tme_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/1_1/tme_func_tt.lib"
+built = "build/views_1_1/lib/tme_func_tt.lib"
+
+[[rebuilt]]
+committed = "views/1_1/tme_func_ff.lib"
+built = "build/views_1_1/lib/tme_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/1_1/tme_shift_ss.lib"
+built = "build/views_1_1/lib/tme_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/1_1/tme_shift_tt.lib"
+built = "build/views_1_1/lib/tme_shift_tt.lib"
+
+[[rebuilt]]
+committed = "views/1_1/tme_shift_ff.lib"
+built = "build/views_1_1/lib/tme_shift_ff.lib"
+
+# early models, read with -min beside the late ones
+
+[[rebuilt]]
+committed = "views/1_1/early/tme_func_ss_early.lib"
+built = "build/views_1_1/early/tme_func_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/1_1/early/tme_func_tt_early.lib"
+built = "build/views_1_1/early/tme_func_tt_early.lib"
+
+[[rebuilt]]
+committed = "views/1_1/early/tme_func_ff_early.lib"
+built = "build/views_1_1/early/tme_func_ff_early.lib"
+
+[[rebuilt]]
+committed = "views/1_1/early/tme_shift_ss_early.lib"
+built = "build/views_1_1/early/tme_shift_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/1_1/early/tme_shift_tt_early.lib"
+built = "build/views_1_1/early/tme_shift_tt_early.lib"
+
+[[rebuilt]]
+committed = "views/1_1/early/tme_shift_ff_early.lib"
+built = "build/views_1_1/early/tme_shift_ff_early.lib"

@@ -65,7 +65,8 @@ proc driver {inst pin} {
 }
 
 # Add a cell with its pins on the given nets
-# Each entry of pins is a pin name and a dbNet. The cell is placed at the mean of the released
+# Each entry of pins is a pin name and a dbNet. A cell takes the name of the net that it drives
+# with its kind appended, since Verilog gives cells and nets one name space. The cell is placed at the mean of the released
 # cells on those nets, and detailed placement moves it to a free site later.
 set added {}
 proc add_cell {name master pins {near {}}} {
@@ -138,9 +139,9 @@ set control3_qn [new_net eco_control3_qn]
 set control3_data [new_net eco_control3_data]
 set control3_hold [new_net eco_control3_hold]
 set control3_next [new_net eco_control3_next]
-add_cell eco_control3_data INVx1_ASAP7_75t_R [list A [pin_net $write_data3 QN] Y $control3_data]
-add_cell eco_control3_hold NAND2x1_ASAP7_75t_R [list A $control3_qn B $control_disable Y $control3_hold]
-add_cell eco_control3_next OA211x2_ASAP7_75t_R \
+add_cell eco_control3_data_inv INVx1_ASAP7_75t_R [list A [pin_net $write_data3 QN] Y $control3_data]
+add_cell eco_control3_hold_nand NAND2x1_ASAP7_75t_R [list A $control3_qn B $control_disable Y $control3_hold]
+add_cell eco_control3_next_oa211 OA211x2_ASAP7_75t_R \
   [list A1 $control3_data A2 $control_disable B $control3_hold C $control_reset Y $control3_next]
 set control3 [add_cell {u_cfg.control\[3\]$_SDFFE_PN0P_} [[$control2 getMaster] getName] \
   [list D $control3_next QN $control3_qn SE [pin_net $control2 SE]] [list $control2]]
@@ -207,18 +208,18 @@ set read_word1 [new_net eco_read_word1]
 set control3_q [new_net eco_control3_q]
 set read_term [new_net eco_read_term]
 set read3_next [new_net eco_read3_next]
-add_cell eco_read_upper AND4x1_ASAP7_75t_R \
+add_cell eco_read_upper_and4 AND4x1_ASAP7_75t_R \
   [list A $read_word(6) B $read_word(7) C $read_word(8) D $read_word(9) Y $read_upper]
-add_cell eco_read_middle AND4x1_ASAP7_75t_R \
+add_cell eco_read_middle_and4 AND4x1_ASAP7_75t_R \
   [list A $read_word(1) B $read_word(2) C $read_word(3) D $read_word(4) Y $read_middle]
-add_cell eco_read_bit0 INVx1_ASAP7_75t_R [list A $read_word(0) Y $read_bit0]
-add_cell eco_read_word1 AND4x1_ASAP7_75t_R \
+add_cell eco_read_bit0_inv INVx1_ASAP7_75t_R [list A $read_word(0) Y $read_bit0]
+add_cell eco_read_word1_and4 AND4x1_ASAP7_75t_R \
   [list A $read_upper B $read_middle C $read_word(5) D $read_bit0 Y $read_word1]
-add_cell eco_control3_q INVx1_ASAP7_75t_R [list A $control3_qn Y $control3_q]
-add_cell eco_read_term AND3x1_ASAP7_75t_R [list A $read_fire B $read_word1 C $control3_q Y $read_term]
+add_cell eco_control3_q_inv INVx1_ASAP7_75t_R [list A $control3_qn Y $control3_q]
+add_cell eco_read_term_and3 AND3x1_ASAP7_75t_R [list A $read_fire B $read_word1 C $control3_q Y $read_term]
 set old_next [pin_net $read_data3 D]
 [$read_data3 findITerm D] disconnect
-add_cell eco_read3_next OR2x2_ASAP7_75t_R [list A $old_next B $read_term Y $read3_next]
+add_cell eco_read3_next_or2 OR2x2_ASAP7_75t_R [list A $old_next B $read_term Y $read3_next]
 [$read_data3 findITerm D] connect $read3_next
 
 # Decode a write of STATUS
@@ -235,15 +236,15 @@ set status_bit0 [new_net eco_status_bit0]
 set status_low [new_net eco_status_low]
 set status_disable [new_net eco_status_disable]
 set status_clear [new_net eco_status_clear]
-add_cell eco_status_bit0 INVx1_ASAP7_75t_R [list A $write_word(0) Y $status_bit0]
-add_cell eco_status_low OR4x1_ASAP7_75t_R \
+add_cell eco_status_bit0_inv INVx1_ASAP7_75t_R [list A $write_word(0) Y $status_bit0]
+add_cell eco_status_low_or4 OR4x1_ASAP7_75t_R \
   [list A $status_bit0 B $write_word(1) C [pin_net $write_strobe0 QN] D $word_bits23 Y $status_low]
-add_cell eco_status_disable OR2x2_ASAP7_75t_R [list A $status_low B $write_high Y $status_disable]
+add_cell eco_status_disable_or2 OR2x2_ASAP7_75t_R [list A $status_low B $write_high Y $status_disable]
 
 # Clear BAD_OPCODE in the core cycle with cfg_phase high
 # The clear needs the write, data bit 4, the configuration domain out of reset and cfg_phase,
 # so that it acts at the cfg_clk edge at which the write's response rises.
-add_cell eco_status_clear NOR4xp25_ASAP7_75t_R [list A $status_disable B [pin_net $write_data4 QN] \
+add_cell eco_status_clear_nor4 NOR4xp25_ASAP7_75t_R [list A $status_disable B [pin_net $write_data4 QN] \
   C [pin_net $cfg_reset QN] D [pin_net $phase QN] Y $status_clear]
 
 # Pass the BAD_OPCODE feedback through the clear
@@ -255,17 +256,17 @@ if {[pin_net $bad_next A1] ne [pin_net $bad_opcode QN]} {
 }
 set bad_keep [new_net eco_bad_opcode_keep]
 [$bad_next findITerm A1] disconnect
-add_cell eco_bad_opcode_keep OR2x2_ASAP7_75t_R [list A [pin_net $bad_opcode QN] B $status_clear Y $bad_keep]
+add_cell eco_bad_opcode_keep_or2 OR2x2_ASAP7_75t_R [list A [pin_net $bad_opcode QN] B $status_clear Y $bad_keep]
 [$bad_next findITerm A1] connect $bad_keep
 
 # Add the third interrupt term
 set irq_term [new_net eco_irq_term]
 set irq_next [new_net eco_irq_next]
-add_cell eco_irq_term NOR3x1_ASAP7_75t_R \
+add_cell eco_irq_term_nor3 NOR3x1_ASAP7_75t_R \
   [list A [pin_net $cfg_reset QN] B $control3_qn C [pin_net $bad_opcode QN] Y $irq_term]
 set old_next [pin_net $irq D]
 [$irq findITerm D] disconnect
-add_cell eco_irq_next OR2x2_ASAP7_75t_R [list A $old_next B $irq_term Y $irq_next]
+add_cell eco_irq_next_or2 OR2x2_ASAP7_75t_R [list A $old_next B $irq_term Y $irq_next]
 [$irq findITerm D] connect $irq_next
 puts "eco_1_1: [llength $added] cells added"
 

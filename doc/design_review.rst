@@ -209,9 +209,10 @@ specification and the configuration and sequencer RTL.
        ``BAD_OPCODE`` feedback through the clear, and ``CONTROL`` bit 3 into
        the read multiplexer under its own decode.
      - ``flow/scripts/eco_1_1.tcl`` adds 18 cells and removes none. The
-       sign-off of the release 1.1 configuration with ``[frozen]`` placement,
-       ``cells_removed`` and ``nets_rerouted`` is listed in the release
-       notes, with what is still open.
+       sign-off of ``signoff/tme_1_1.toml`` on the ECO block found
+       ``[frozen]`` placement unchanged, ``cells_removed`` 0, ``cells_moved``
+       0 and ``nets_rerouted`` 95 (run record "Bad-opcode ECO on the released
+       block"). The release run of 1.1 is not made yet.
    * - E2
      - With the ``RETIRE_CLEAR`` scheme the clear acts two core cycles after
        ``cfg_bvalid`` rises, so a bad opcode dispatched in those cycles is
@@ -252,7 +253,10 @@ specification and the configuration and sequencer RTL.
      - ``except`` names only what the check reports as changed. The repair
        may buffer only the nets that the change touched, and the ECO stops
        if a released cell moved.
-     - The sign-off of the release 1.1 configuration.
+     - The sign-off of ``signoff/tme_1_1.toml`` on the ECO block:
+       ``frozen`` reported exactly one change, the new register as a clock
+       sink, which is the one name under ``except``, and ``cells_resized``
+       was 0.
    * - E6
      - ``cfg_rst_n`` falling in the write's cycle drops the response while the
        clear still acts.

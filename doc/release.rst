@@ -140,5 +140,13 @@ layout of release 1.0. It is not released. What stands:
   fast corner and routes only the nets whose pins changed. Its route ends
   with 0 router violations and keeps the wires of all but 98 signal nets
   (run record "Bad-opcode ECO on the released block").
-- The sign-off of ``signoff/tme_1_1.toml`` on that database, the views of the
-  variant and the release run of ``make signoff-1.1`` are still to be made.
+- On that block the four-state simulation, the scan shift (chains of 1,399
+  to 1,401 flops), the targets check and the view checks of its own views
+  (``views/1_1``) pass. ``signoff run signoff/tme_1_1.toml`` passed every
+  check but ``frozen``, whose one change was the new register as a sink of
+  the clock tree (now under ``except``), and ``record``, which needed a
+  first recorded run. Its figures: 19 cells added, none removed, moved or
+  resized, 95 nets rerouted, setup +46.9 ps at func SS, hold +6.1 ps at FF,
+  drop 2.31%, DRC 0, LVS pass.
+- The release run of ``make signoff-1.1`` from a clean checkout is still to
+  be made.

@@ -137,3 +137,69 @@ The project's own checks ran on the third run's database and netlist:
    targets: PASS clk insertion delay at most 350 ps at every corner: slow 332.8 ps
    targets: PASS cfg_clk insertion delay at most 420 ps at every corner: slow 352.6 ps
    CHECK targets PASS 9 targets met
+
+Sign-off of the ECO block
+=========================
+
+``signoff run signoff/tme_1_1.toml`` (commit 69e5b26) on the third run's
+database:
+
+.. code-block:: text
+
+   FAIL  frozen       5 of 6 items passed
+   PASS  goals        6 of 6 items passed
+   SIGNOFF FAIL tme_1_1 (not signed off): 29 passed; failed: frozen, record; not applicable: antenna, levels, faults
+
+``frozen`` failed on one change, ``clock_tree: 1 changes:
+u_cfg.control[3]$_SDFFE_PN0P_ (added)``, the new register as a new sink of a
+released leaf. Ports, pins, pin order, outline and placement showed no
+change. That register is now the one name under ``except``, with its reason.
+``record`` failed because ``runs/signoff.csv`` had no row for the
+configuration yet. Every other check passed, ``equiv`` against the patched
+RTL's own synthesis among them.
+
+.. list-table:: Release 1.0 and the ECO block of release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (run record "Release run of 6df9f6f")
+     - 1.1 ECO block
+   * - cells added, resized, moved, removed
+     - 
+     - 19 (18 and one delay cell), 0, 0, 0
+   * - nets rerouted (sign-off's count, goal at most 590)
+     - 
+     - 95
+   * - setup at func SS, shift SS (ps)
+     - +46.8, +4,737.1
+     - +46.9, +4,737.0
+   * - hold at FF, func and shift (ps)
+     - +6.1, +6.1
+     - +6.1, +6.1
+   * - static drop VDD, power at TT
+     - 2.31%, 57.24 mW
+     - 2.31%, 57.24 mW
+   * - DRC, LVS, router violations
+     - 0, pass, 0
+     - 0, pass, 0
+   * - placed cells, cell area
+     - 57,741, 8,996.5 um2
+     - 57,760, 8,998.5 um2
+   * - scan chains
+     - 1,399 to 1,400
+     - 1,399 to 1,401
+   * - ECO wall time, 4 threads (edit, hold, route, final)
+     - 
+     - 56 min 38 s (third run, shared machine)
+
+What failed or went unchecked
+=============================
+
+- The ECO steps were run by hand in the flow's environment, as ``make
+  eco-1.1`` runs them, not by ``make eco-1.1`` itself, and not from a clean
+  checkout. ``make signoff-1.1`` has not been run.
+- The pin access stops (DRT-1231) on kept scan-enable pins are not
+  understood. The three nets that showed them are rerouted by name, and
+  another block state may stop on other pins.
+- Hold was repaired on the touched nets at the fast corner in ``func`` only.
+  Shift-mode hold of the new scan hops is left to sign-off, where it passes.

@@ -141,3 +141,43 @@ those figures are estimates.
      - 0
      - 8,996.5 cells
      - 57,741
+   * - views_output_hold.rst (views and view check on the release build of 6df9f6f)
+     - d1249e0 (views), 6df9f6f (layout)
+     - hand-off views, late and early models
+     - +46.8 (func SS), unchanged
+     - 0
+     - output hold of the models within 0.7 ps of the flat block
+     - not run
+     - not run
+     - 8,996.5 cells
+     - 57,741
+   * - release_1_0_1.rst (make signoff and --release from a clean checkout)
+     - d1249e0
+     - sign-off of the ECO's GDS and the views, release 1.0.1
+     - +46.8 (func SS)
+     - 0
+     - +6.1 (FF), +33.1 (SS); 3,606 hold buffers at the tree, 287 ECO buffers
+     - 0 at global route (the ECO's incremental route leaves its last overflow to the router; router 0)
+     - 0
+     - 8,996.5 cells
+     - 57,741
+   * - eco_kept_wires.rst (incremental route of a four-cell test change, kept wires)
+     - 80db5ff
+     - detailed route, stopped by DRT-1231
+     - not run
+     - not run
+     - not run
+     - global route of 11 nets
+     - not reached
+     - not recorded
+     - 57,745
+   * - eco_1_1.rst (bad-opcode ECO on the release 1.0 database)
+     - 69e5b26
+     - sign-off of the ECO's GDS (frozen and record open)
+     - +46.9 (func SS)
+     - 0
+     - +6.1 (FF); one ECO delay cell
+     - incremental, 95 nets rerouted (sign-off)
+     - 0
+     - 8,998.5 cells
+     - 57,760

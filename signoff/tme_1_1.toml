@@ -16,7 +16,8 @@ gds = "build/flow/results/asap7/tme/eco_1_1/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/tme/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO on the released layout, which keeps every released cell in place"
+except = ["u_cfg.control[3]$_SDFFE_PN0P_"]
+reason = "release 1.1 is a functional ECO on the released layout, which keeps every released cell in place; the new CONTROL bit 3 register is a new sink of a cfg_clk leaf of the released tree"
 
 # the change's own targets
 [[goal]]

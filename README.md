@@ -78,9 +78,23 @@ check on every pair, so `signoff/pending` is empty.
 
 Release 1.1 (the bad-opcode interrupt) is built but not released. Its RTL
 patch, bench and reference model pass, and its ECO on the released block
-routes with 0 router violations, keeping all but 98 of the released block's
-60,111 signal nets' wires (run record "Bad-opcode ECO on the released
-block"). Its sign-off and release run are still to be made.
+(`make eco-1.1`) adds 19 cells, removes, moves and resizes none, and reroutes
+95 nets with 0 router violations. Sign-off of `signoff/tme_1_1.toml` on that
+block passed every check but `frozen`, whose one change was the new register
+as a clock sink (now under `except`), and `record`, which needed a first
+recorded run (run record "Bad-opcode ECO on the released block"). Its
+release run is still to be made.
+
+| Figure | 1.0 | 1.1 ECO block |
+|---|---|---|
+| Cells added, resized, moved | | 19, 0, 0 (none removed) |
+| Nets rerouted | | 95 (goal at most 590) |
+| Setup at func SS | +46.8 ps | +46.9 ps |
+| Hold at FF, func and shift | +6.1 ps | +6.1 ps |
+| Static drop VDD, DRC, LVS | 2.31%, 0, pass | 2.31%, 0, pass |
+| Power at TT | 57.24 mW | 57.24 mW |
+| Scan chains | 1,399 to 1,400 | 1,399 to 1,401 |
+| ECO wall time | | 56 min 38 s at 4 threads |
 
 These weaknesses are known and not fixed:
 
@@ -113,6 +127,8 @@ builds beside it. It will take longer on a machine with slower single threads.
 | `make platform synth floorplan place cts route finish` | the seven-layer platform and the flow stages to GDS, each rerun when the content of its inputs changes |
 | `make eco` | the hold and slew repair on the routed block (`flow/scripts/eco.tcl`): the flow variant `eco`, with its database, netlist, parasitics and GDS |
 | `make views` | the hand-off views from the ECO's database: GDS, abstract LEF, six pairs of late and early Liberty models, netlist, SPEF and integration SDC; `make views-commit` copies the LEF and the models to `views/` and `views/early/` |
+| `make rtl-1.1`, `make bench-1.1`, `make synth-1.1` | the release 1.1 copy of the RTL (`eco/1_1/rtl.patch` applied), its bench with `+release=1.1` and nine runs, and its synthesis for the equivalence proof |
+| `make eco-1.1`, `make views-1.1`, `make signoff-1.1` | the bad-opcode ECO on the release 1.0 database (variant `eco_1_1`), its views, and its sign-off with `signoff/tme_1_1.toml` and the project's checks |
 | `make signoff` | every stage to GDS, the ECO and the views, then the sign-off command in both modes and the project's own checks (four-state simulation of the final netlist, scan shift through every chain, the targets that sign-off does not measure, the view checks and their bad inputs, the layout checks' bad inputs); `SIGNOFF_FLAGS=--record` adds the run to `runs/signoff.csv` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 

@@ -14,11 +14,12 @@ closed as one flat block on ASAP7 with a seven-layer stack (M1 to M7) at
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty
 build folder built every stage to GDS, the ECO and the views and gave
 SIGNOFF PASS (28 passed), and `signoff run signoff/tme.toml --release` on the
-same build gave SIGNOFF PASS (30 passed) (run record "Release run of d1249e0"). It hands
-off the layout of release 1.0 (commit 6df9f6f, run record "Release run of
-6df9f6f") with timing models that now time output hold within 0.7 ps of the
-flat block. The four-state simulation, the scan shift, the targets check, the
-view checks and the checks' bad inputs pass.
+same build gave SIGNOFF PASS with 30 passed (run record "Release run of
+d1249e0"). It hands off the layout of release 1.0 (commit 6df9f6f, run record
+"Release run of 6df9f6f") with timing models that now time output hold within
+0.7 ps of the flat block. The four-state simulation, the targets check, the view checks and
+the checks' bad inputs passed in that make. Its scan shift step was stopped by
+mistake and passed when run again on the same build.
 
 | Release | Commit | Make target | Content |
 |---|---|---|---|

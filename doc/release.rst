@@ -142,10 +142,9 @@ layout of release 1.0. It is not released. What stands:
   (run record "Bad-opcode ECO on the released block").
 - On that block the four-state simulation, the scan shift (chains of 1,399
   to 1,401 flops), the targets check and the view checks of its own views
-  (``views/1_1``) pass. ``signoff run signoff/tme_1_1.toml`` passed every
-  check but ``frozen``, whose one change was the new register as a sink of
-  the clock tree (now under ``except``), and ``record``, which needed a
-  first recorded run. Its figures: 19 cells added, none removed, moved or
+  (``views/1_1``) pass. ``signoff run signoff/tme_1_1.toml --record`` gave
+  SIGNOFF PASS (30 passed), with the new register as a sink of the clock
+  tree the one change under ``except``. Its figures: 19 cells added, none removed, moved or
   resized, 95 nets rerouted, setup +46.9 ps at func SS, hold +6.1 ps at FF,
   drop 2.31%, DRC 0, LVS pass.
 - The release run of ``make signoff-1.1`` from a clean checkout is still to

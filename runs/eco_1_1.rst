@@ -156,7 +156,17 @@ released leaf. Ports, pins, pin order, outline and placement showed no
 change. That register is now the one name under ``except``, with its reason.
 ``record`` failed because ``runs/signoff.csv`` had no row for the
 configuration yet. Every other check passed, ``equiv`` against the patched
-RTL's own synthesis among them.
+RTL's own synthesis among them. ``signoff run signoff/tme_1_1.toml --record``
+then ran on the same database with that ``except`` (1,103 s):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  goals        6 of 6 items passed
+   SIGNOFF PASS tme_1_1: 30 passed; not applicable: antenna, levels, faults, record
+
+Its figures went to ``runs/signoff.csv`` as the rows of ``tme_1_1``.
 
 .. list-table:: Release 1.0 and the ECO block of release 1.1
    :header-rows: 1

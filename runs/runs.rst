@@ -173,7 +173,7 @@ those figures are estimates.
      - 57,745
    * - eco_1_1.rst (bad-opcode ECO on the release 1.0 database)
      - 69e5b26
-     - sign-off of the ECO's GDS (frozen and record open)
+     - sign-off of the ECO's GDS, SIGNOFF PASS (not a release run)
      - +46.9 (func SS)
      - 0
      - +6.1 (FF); one ECO delay cell

@@ -80,11 +80,11 @@ check on every pair, so `signoff/pending` is empty.
 Release 1.1 (the bad-opcode interrupt) is built but not released. Its RTL
 patch, bench and reference model pass, and its ECO on the released block
 (`make eco-1.1`) adds 19 cells, removes, moves and resizes none, and reroutes
-95 nets with 0 router violations. Sign-off of `signoff/tme_1_1.toml` on that
-block passed every check but `frozen`, whose one change was the new register
-as a clock sink (now under `except`), and `record`, which needed a first
-recorded run (run record "Bad-opcode ECO on the released block"). Its
-release run is still to be made.
+95 nets with 0 router violations. `signoff run signoff/tme_1_1.toml --record`
+on that block gave SIGNOFF PASS (30 passed), with the new register as the one
+clock-tree change under `except` (run record "Bad-opcode ECO on the released
+block"). That block was built step by step, not by one `make signoff-1.1` from
+a clean checkout, and its release run is still to be made.
 
 | Figure | 1.0 | 1.1 ECO block |
 |---|---|---|

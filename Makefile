@@ -53,8 +53,8 @@ ci:
 	( $(call ci_lane,$(CI_FLOW_STEPS)) ) 2>&1 | tee $(CI_LOGS)/flow.log; \
 	wait; \
 	echo "ci: steps run beside the flow"; cat $(CI_LOGS)/rtl.log; \
-	echo "ci: summary"; grep -h -E '^ci: [a-z-]+ (passed|FAILED) in' $(CI_LOGS)/rtl.log $(CI_LOGS)/flow.log; \
-	passed=$$(cat $(CI_LOGS)/rtl.log $(CI_LOGS)/flow.log | grep -c -E '^ci: [a-z-]+ passed in'); \
+	echo "ci: summary"; grep -h -E '^ci: [a-z0-9.-]+ (passed|FAILED) in' $(CI_LOGS)/rtl.log $(CI_LOGS)/flow.log; \
+	passed=$$(cat $(CI_LOGS)/rtl.log $(CI_LOGS)/flow.log | grep -c -E '^ci: [a-z0-9.-]+ passed in'); \
 	echo "$$passed of $(CI_STEP_COUNT) passed in $$(( $$(date +%s) - all )) s"; \
 	[ $$passed -eq $(CI_STEP_COUNT) ]
 

@@ -6,7 +6,9 @@
 ECO_1_1_START   ?= $(ECO_RESULTS)
 ECO_1_1_RESULTS  = $(ECO_WORK)/results/asap7/tme/eco_1_1
 ECO_1_1_LOGS     = $(ECO_WORK)/logs/asap7/tme/eco_1_1
-ECO_1_1_CORES   ?= 8
+# The signed-off route was made on 4 threads, and a run repeats exactly only at the same
+# thread count, so the count is fixed and is part of each step's stamp.
+ECO_1_1_CORES   ?= 4
 
 ORFS_ECO_1_1 = $(subst FLOW_VARIANT=eco,FLOW_VARIANT=eco_1_1,$(ORFS_ECO))
 eco_1_1_run = $(ORFS_ECO_1_1) run RUN_SCRIPT=$(ROOT)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) \

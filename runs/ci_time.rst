@@ -74,6 +74,30 @@ floorplan 111 s and global placement 349 s (313 s in the placer). The scan
 cases' placement took 296 s against 227 s in the first run, with the bench
 helper's builds beside it.
 
+Six steps, at 82b34d9
+=====================
+
+Commit d125494 added a sixth step, ``ci-function-1.1`` (lock, design and bench
+of ``signoff/tme_1_1.toml`` on the release 1.1 copy of the RTL), to the RTL
+lane. CI on 085189a then failed with 5 of 6 in 1,091 s although every step
+printed "passed": the summary counted step names with the pattern
+``[a-z-]+``, which does not match ``ci-function-1.1``. Commit 82b34d9 widens
+the pattern to ``[a-z0-9.-]+``. ``.ci/run`` with HOME empty in a fresh clone
+of 82b34d9, with an empty build folder, then passed::
+
+    ci: ci-function passed in 179 s
+    ci: check-four-state passed in 1 s
+    ci: ci-function-1.1 passed in 114 s
+    ci: flow-ci passed in 666 s
+    ci: ci-early passed in 95 s
+    ci: checks-bad-inputs passed in 302 s
+    6 of 6 passed in 1063 s
+
+This run was not alone: the release 1.1 run (synthesis, floorplan and
+placement on up to 8 threads) and an ECO run on 4 threads shared the
+machine. The RTL lane (294 s) still ends well inside the flow lane (1,063 s),
+so the sixth step adds no time to CI.
+
 What was not done
 =================
 

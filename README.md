@@ -65,7 +65,7 @@ layout figures equal those of the release run at commit 6df9f6f.
 | Sweep | 64 cycles without reports | 64 (`FIGURE sweep_cycles`) | sign-off `bench` |
 | Mutants | at least 85%, 70% in control logic | 30 of 30, 20 of 20 in control logic | sign-off `mutants` |
 | Timing models | within 5 ps of the flat block | each pair of late and early models: setup within 1.3 ps, input hold 1.8 ps, output hold 0.7 ps (release 1.0's late models alone read output hold 28.5 to 103.7 ps optimistic) | `make check-views` |
-| CI time | aim of 20 minutes | 1,109 s (18 min 29 s), 5 of 5 steps | run record "CI time on a clean clone, run alone" (3004e87) |
+| CI time | aim of 20 minutes | 1,063 s (17 min 43 s), 6 of 6 steps, with other flow runs beside it | run record "CI time on a clean clone, run alone", section "Six steps, at 82b34d9" |
 
 SRAM timing rests on typical-only views derated by 10%, so every SRAM path
 figure is an estimate.
@@ -115,8 +115,10 @@ These weaknesses are known and not fixed:
 - The SRAM views are typical only, so SRAM timing, power and drop are
   estimates.
 
-CI meets its 20 minute aim with about 90 s to spare, on a run with short bench
-builds beside it. It will take longer on a machine with slower single threads.
+CI meets its 20 minute aim with 137 s to spare, on a run that shared the
+machine with two flow runs (run record "CI time on a clean clone, run alone",
+section "Six steps, at 82b34d9"). It will take longer on a machine with slower
+single threads.
 
 ## Use
 

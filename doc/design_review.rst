@@ -212,7 +212,8 @@ specification and the configuration and sequencer RTL.
        sign-off of ``signoff/tme_1_1.toml`` on the ECO block found
        ``[frozen]`` placement unchanged, ``cells_removed`` 0, ``cells_moved``
        0 and ``nets_rerouted`` 95 (run record "Bad-opcode ECO on the released
-       block"). The release run of 1.1 is not made yet.
+       block"), and the release run found the same (run record "Release run
+       of 82b34d9").
    * - E2
      - With the ``RETIRE_CLEAR`` scheme the clear acts two core cycles after
        ``cfg_bvalid`` rises, so a bad opcode dispatched in those cycles is
@@ -232,7 +233,9 @@ specification and the configuration and sequencer RTL.
      - ``make signoff-1.1`` builds the 1.0 stages and ECO it starts from and
        leaves out the 1.0 views and sign-off. ``--release`` runs beside the
        project's checks, within five and a half hours.
-     - The release run of 1.1, which is not made yet.
+     - Release run of 82b34d9: ``make signoff-1.1`` took 4 h 35 min 37 s,
+       and ``--release``, started beside the checks, ended 4 h 46 min 48 s
+       after the make's start.
    * - E4
      - An early and a late model read with a plain ``read_liberty`` serve
        minimum and maximum delays from the file read last. Read after the

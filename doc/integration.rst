@@ -436,11 +436,46 @@ record "Global routing stops in pin access on the M7 clock pin"). Nothing else
 in the technology changes, so the stock DRC and LVS decks of the kit still
 apply to the GDS.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the bad-opcode interrupt as an ECO on the block of release
+1.0 (Narbonne-TME interface specification, Bad-opcode interrupt). The outline,
+the 1,534 signal pins with their layers and places, the supply pins and the
+library names of the models are those of 1.0.1, so a partition swaps the
+folder and nothing else:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.1
+   * - LEF abstract
+     - ``views/1_1/tme.lef`` (equal to ``views/tme.lef`` but for its header
+       line)
+   * - Liberty, late and early
+     - ``views/1_1/tme_MODE_CORNER.lib`` with ``-max`` and
+       ``views/1_1/early/tme_MODE_CORNER_early.lib`` with ``-min``, read as
+       under Timing models
+   * - GDS, netlist, SPEF, SDC
+     - ``make views-1.1`` builds them into ``build/views_1_1``
+
+``cfg_irq`` gains a third term and stays a level output of a ``cfg_clk``
+register. A driver that uses the interrupt sets
+``CONTROL.IRQ_EN_BAD_OPCODE`` (bit 3) and clears ``STATUS.BAD_OPCODE`` by
+writing 1 to bit 4 with ``cfg_wstrb[0]`` high. The new ``CONTROL`` bit 3
+register is a scan flop in the ``cfg_clk`` segment, so one chain holds 1,401
+flops. In the release run (run record "Release run of 82b34d9") each pair of
+models agreed with the flat block within 1.3 ps in setup, 1.8 ps in input
+hold and 0.6 ps in output hold, in each mode and corner.
+
 Status
 ======
 
 The block is signed off (SIGNOFF PASS in the release runs of commits 6df9f6f
-and d1249e0). The views of ``views/`` are those of release 1.0.1.
+and d1249e0, and of 82b34d9 for release 1.1). The views of ``views/`` are
+those of release 1.0.1, and those of ``views/1_1/`` those of release 1.1.
 These points concern integration:
 
 * The views in ``views/`` are those that the release run built from its ECO

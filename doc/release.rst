@@ -22,9 +22,53 @@ commit with an empty build folder by one make target and then ``signoff run
      - ``make signoff``
      - the same layout, with an early timing model beside each late one
    * - 1.1
-     - not released
+     - 82b34d9
      - ``make signoff-1.1``
-     - the bad-opcode interrupt as an ECO on the 1.0 layout
+     - the bad-opcode interrupt as an ECO on the 1.0 layout, with its own
+       abstract and pairs of timing models in ``views/1_1/``
+
+Release 1.1
+===========
+
+Release 1.1 is commit 82b34d9. It adds the bad-opcode interrupt
+(``CONTROL.IRQ_EN_BAD_OPCODE``, a third ``cfg_irq`` term and a
+write-one-to-clear of ``STATUS.BAD_OPCODE``, Narbonne-TME interface
+specification, Bad-opcode interrupt) as an ECO on the layout of release 1.0.
+Ports, pins, outline and the placement of every released cell are unchanged.
+
+- ``eco/1_1/rtl.patch`` is applied to a copy of ``rtl/`` by ``make rtl-1.1``,
+  and ``rtl/`` stays as released. The bench passes its eight runs on the
+  released RTL and nine, with ``+test=bad_opcode``, on the patched copy
+  (``+release=1.1``). Sign-off's ``bench``, ``coverage``, ``mutants``,
+  ``gatesim`` and ``equiv`` (against the synthesized patched copy) pass on
+  ``signoff/tme_1_1.toml``.
+- ``make eco-1.1`` edits the released database at the changed registers'
+  inputs (18 cells, none removed), repairs hold on the touched nets at the
+  fast corner, adds one delay cell there, and routes only the nets whose pins
+  changed: 0 router violations, and the wires of all but 98 signal nets kept
+  (run records "Bad-opcode ECO on the released block" and "Release run of
+  82b34d9").
+- The views of the ECO block are in ``views/1_1/`` and ``views/1_1/early/``,
+  with the same library names, pins and outline as those of 1.0.1 (integration
+  notes, Release 1.1).
+
+From a clean checkout of 82b34d9 with an empty build folder, one ``make
+signoff-1.1 SIGNOFF_FLAGS=--record`` (16,537 s) built every stage, the ECO of
+1.0, the bad-opcode ECO and its views, and gave SIGNOFF PASS on
+``signoff/tme_1_1.toml`` (30 passed, ``record`` writing its figures), with
+the four-state simulation, the scan shift (8 chains of 1,399 to 1,401 flops),
+the targets check (9 of 9) and the view checks passing. ``signoff run
+signoff/tme_1_1.toml --release`` on the same build gave SIGNOFF PASS with 31
+passed. Figures: 19 cells added, none removed, moved or resized, 95 nets
+rerouted, setup +46.9 ps at func SS, hold +6.1 ps at FF, drop 2.31%, power
+57.24 mW, DRC 0, LVS pass; each pair of models within 1.3 ps of the flat
+block in setup, 1.8 ps in input hold and 0.6 ps in output hold. The run is
+recorded in the run record "Release run of 82b34d9". Commits after 82b34d9
+touch only ``runs/``, ``doc/`` and the README.
+
+Commit 82b34d9 also fixed CI's step count, which missed step names holding
+digits, so the CI run of the commit before it failed with every step passed
+(run record "CI time on a clean clone, run alone").
 
 Release 1.0.1
 =============
@@ -120,32 +164,3 @@ Open items of release 1.0
   hold and slew) come from a routed ``clk`` spread of 89 ps at SS.
 - The SRAM views are typical only, so SRAM timing, power and drop are
   estimates.
-
-Release 1.1, in progress
-========================
-
-Release 1.1 adds the bad-opcode interrupt (``CONTROL.IRQ_EN_BAD_OPCODE``, a
-third ``cfg_irq`` term and a write-one-to-clear of ``STATUS.BAD_OPCODE``,
-Narbonne-TME interface specification, Bad-opcode interrupt) as an ECO on the
-layout of release 1.0. It is not released. What stands:
-
-- ``eco/1_1/rtl.patch`` is applied to a copy of ``rtl/`` by ``make rtl-1.1``,
-  and ``rtl/`` stays as released. The bench passes its eight runs on the
-  released RTL and nine, with ``+test=bad_opcode``, on the patched copy
-  (``+release=1.1``). Sign-off's ``bench``, ``coverage`` and ``mutants``
-  pass on the patched copy (``signoff run signoff/tme_1_1.toml --only
-  lock,design,bench,coverage,mutants``).
-- ``make eco-1.1`` edits the released database at the changed registers'
-  inputs (18 cells, none removed), repairs hold on the touched nets at the
-  fast corner and routes only the nets whose pins changed. Its route ends
-  with 0 router violations and keeps the wires of all but 98 signal nets
-  (run record "Bad-opcode ECO on the released block").
-- On that block the four-state simulation, the scan shift (chains of 1,399
-  to 1,401 flops), the targets check and the view checks of its own views
-  (``views/1_1``) pass. ``signoff run signoff/tme_1_1.toml --record`` gave
-  SIGNOFF PASS (30 passed), with the new register as a sink of the clock
-  tree the one change under ``except``. Its figures: 19 cells added, none removed, moved or
-  resized, 95 nets rerouted, setup +46.9 ps at func SS, hold +6.1 ps at FF,
-  drop 2.31%, DRC 0, LVS pass.
-- The release run of ``make signoff-1.1`` from a clean checkout is still to
-  be made.

@@ -181,3 +181,13 @@ those figures are estimates.
      - 0
      - 8,998.5 cells
      - 57,760
+   * - release_1_1.rst (make signoff-1.1 and --release from a clean checkout)
+     - 82b34d9
+     - sign-off of the bad-opcode ECO's GDS and its views, release 1.1
+     - +46.9 (func SS)
+     - 0
+     - +6.1 (FF), +33.1 (SS); one ECO delay cell
+     - 0 at global route; incremental, 95 nets rerouted (sign-off)
+     - 0
+     - 8,998.5 cells
+     - 57,760

@@ -21,11 +21,18 @@ d1249e0"). It hands off the layout of release 1.0 (commit 6df9f6f, run record
 the checks' bad inputs passed in that make. Its scan shift step was stopped by
 mistake and passed when run again on the same build.
 
+Release 1.1 is commit 82b34d9: one `make signoff-1.1 SIGNOFF_FLAGS=--record`
+from a clean checkout with an empty build folder built every stage, the ECO of
+1.0, the bad-opcode ECO on that block and its views, and gave SIGNOFF PASS on
+`signoff/tme_1_1.toml` (30 passed) with the project's checks 5 of 5, and
+`--release` on the same build gave SIGNOFF PASS with 31 passed (run record
+"Release run of 82b34d9").
+
 | Release | Commit | Make target | Content |
 |---|---|---|---|
 | 1.0 | 6df9f6f | `make signoff` | the signed-off block, its abstract and late timing models |
 | 1.0.1 | d1249e0 | `make signoff` | the same layout, with an early timing model beside each late one |
-| 1.1 | not released | `make signoff-1.1` | the bad-opcode interrupt as an ECO on the 1.0 layout (in progress, below) |
+| 1.1 | 82b34d9 | `make signoff-1.1` | the bad-opcode interrupt as an ECO on the 1.0 layout, its abstract and timing models in `views/1_1/` |
 
 RTL freeze is declared at commit 4b8b093, the last change to `rtl/`. The
 outline is fixed with it: a 286.20 x 143.10 um die (40,955 um2, ratio 2:1) and
@@ -77,25 +84,24 @@ model for hold, which you read with `read_liberty -max` and `-min`
 (integration notes, Timing models). The release run of 1.0.1 passed the view
 check on every pair, so `signoff/pending` is empty.
 
-Release 1.1 (the bad-opcode interrupt) is built but not released. Its RTL
-patch, bench and reference model pass, and its ECO on the released block
-(`make eco-1.1`) adds 19 cells, removes, moves and resizes none, and reroutes
-95 nets with 0 router violations. `signoff run signoff/tme_1_1.toml --record`
-on that block gave SIGNOFF PASS (30 passed), with the new register as the one
-clock-tree change under `except` (run record "Bad-opcode ECO on the released
-block"). That block was built step by step, not by one `make signoff-1.1` from
-a clean checkout, and its release run is still to be made.
+Release 1.1 (the bad-opcode interrupt) is an ECO on the released block: its
+RTL patch, bench and reference model pass, and `make eco-1.1` adds 19 cells,
+removes, moves and resizes none, and reroutes 95 nets with 0 router
+violations. The figures below come from its release run (run record "Release
+run of 82b34d9"); the new register as a sink of the `cfg_clk` tree is the one
+change that `frozen` allows under `except`.
 
-| Figure | 1.0 | 1.1 ECO block |
+| Figure | 1.0.1 | 1.1 |
 |---|---|---|
-| Cells added, resized, moved | | 19, 0, 0 (none removed) |
+| Cells added, removed, moved, resized | | 19, 0, 0, 0 |
 | Nets rerouted | | 95 (goal at most 590) |
 | Setup at func SS | +46.8 ps | +46.9 ps |
 | Hold at FF, func and shift | +6.1 ps | +6.1 ps |
 | Static drop VDD, DRC, LVS | 2.31%, 0, pass | 2.31%, 0, pass |
 | Power at TT | 57.24 mW | 57.24 mW |
 | Scan chains | 1,399 to 1,400 | 1,399 to 1,401 |
-| ECO wall time | | 56 min 38 s at 4 threads |
+| Timing models, largest difference from flat (setup, input hold, output hold) | 1.3, 1.8, 0.7 ps | 1.3, 1.8, 0.6 ps |
+| Bad-opcode ECO wall time | | 51 min 33 s at 4 threads (edit, hold, route, final) |
 
 These weaknesses are known and not fixed:
 

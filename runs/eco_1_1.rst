@@ -207,7 +207,9 @@ What failed or went unchecked
 
 - The ECO steps were run by hand in the flow's environment, as ``make
   eco-1.1`` runs them, not by ``make eco-1.1`` itself, and not from a clean
-  checkout. ``make signoff-1.1`` has not been run.
+  checkout. ``make signoff-1.1`` has not been run. (Both have since run as
+  one make from a clean checkout of 82b34d9, which built the same netlist and
+  DEF: run record "Release run of 82b34d9".)
 - The pin access stops (DRT-1231) on kept scan-enable pins are not
   understood. The three nets that showed them are rerouted by name, and
   another block state may stop on other pins.

@@ -9,12 +9,15 @@ all: place
 
 include model/model.mk
 include tb/tb.mk
+
+# The bench runs the release 1.1 function, which rtl/ holds
+BENCH_RUNS     := $(BENCH_RUNS) bad_opcode
+BENCH_PLUSARGS  = +release=1.1
+
 include flow/flow.mk
 include flow/eco.mk
 include flow/views.mk
 include checks/checks.mk
-include eco/eco.mk
-include flow/eco_1_1.mk
 
 # Continuous integration
 # The RTL steps run beside the flow steps. Each step prints its verdict and time, and CI
@@ -22,19 +25,15 @@ include flow/eco_1_1.mk
 SIGNOFF_OUT    := $(BUILD)/signoff
 PLACED_DB      := $(BUILD)/flow/results/asap7/tme/base/3_3_place_gp.odb
 CI_LOGS        := $(BUILD)/ci
-CI_RTL_STEPS   := ci-function check-four-state ci-function-1.1
+CI_RTL_STEPS   := ci-function check-four-state
 CI_FLOW_STEPS  := flow-ci ci-early checks-bad-inputs
 CI_STEP_COUNT  := $(words $(CI_RTL_STEPS) $(CI_FLOW_STEPS))
 
-.PHONY: ci ci-function ci-function-1.1 ci-early
+.PHONY: ci ci-function ci-early
 
 # Bench, coverage and mutants on the RTL
 ci-function:
 	signoff run signoff/tme.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
-
-# Bench on the release 1.1 copy of the RTL
-ci-function-1.1: rtl-1.1
-	signoff run signoff/tme_1_1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function-1.1
 
 # Constraints and taps on the globally placed database
 ci-early: flow-ci
@@ -86,7 +85,8 @@ signoff-scan-shift: eco
 	$(MAKE) --no-print-directory check-scan-shift CHECKS_RESULTS=$(FINAL_DIR)
 
 signoff-targets: eco
-	$(MAKE) --no-print-directory check-targets CHECKS_RESULTS=$(FINAL_DIR) CHECKS_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb
+	$(MAKE) --no-print-directory check-targets CHECKS_RESULTS=$(FINAL_DIR) CHECKS_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb \
+	  CHECKS_PLACED=$(FLOW_RESULTS)/3_place.odb
 
 # Run every step, then fail if any failed: label, steps
 signoff_steps = passed=0; failed=0; \
@@ -101,37 +101,3 @@ signoff_steps = passed=0; failed=0; \
 signoff: eco
 	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) views
 	@$(call signoff_steps,signoff,$(SIGNOFF_STEPS))
-
-# Release 1.1: the bad-opcode ECO on the released block, its views, sign-off and checks
-# The chain builds the release 1.0 stages and ECO that it starts from, and neither the 1.0
-# views nor the 1.0 sign-off.
-FINAL_1_1_DIR     := $(BUILD)/flow/results/asap7/tme/eco_1_1
-VIEWS_1_1         := VIEWS_VARIANT=eco_1_1 VIEWS_DIR=$(BUILD)/views_1_1 VIEWS_COMMIT=views/1_1
-SIGNOFF_1_1_STEPS := signoff-run-1.1 signoff-four-state-1.1 signoff-scan-shift-1.1 signoff-targets-1.1 check-views-1.1
-
-.PHONY: signoff-1.1 signoff-run-1.1 signoff-four-state-1.1 signoff-scan-shift-1.1 signoff-targets-1.1
-.PHONY: views-1.1 views-commit-1.1 check-views-1.1
-
-views-1.1: eco-1.1
-	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) $(VIEWS_1_1) views
-
-views-commit-1.1: views-1.1
-	$(MAKE) --no-print-directory $(VIEWS_1_1) views-commit
-
-check-views-1.1: views-1.1
-	$(MAKE) --no-print-directory $(VIEWS_1_1) check-views check-views-case
-
-signoff-run-1.1: eco-1.1 synth-1.1 rtl-1.1 views-1.1
-	signoff run signoff/tme_1_1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tme_1_1
-
-signoff-four-state-1.1: eco-1.1
-	$(MAKE) --no-print-directory check-four-state FOUR_STATE_NETLIST=$(FINAL_1_1_DIR)/6_final.v
-
-signoff-scan-shift-1.1: eco-1.1
-	$(MAKE) --no-print-directory check-scan-shift CHECKS_RESULTS=$(FINAL_1_1_DIR)
-
-signoff-targets-1.1: eco-1.1
-	$(MAKE) --no-print-directory check-targets CHECKS_RESULTS=$(FINAL_1_1_DIR) CHECKS_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb
-
-signoff-1.1: eco-1.1 synth-1.1 rtl-1.1 views-1.1
-	@$(call signoff_steps,signoff-1.1,$(SIGNOFF_1_1_STEPS))

@@ -48,14 +48,15 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=core_reset",
-      "+test=config_reset",
-      "+test=backpressure",
-      "+test=reports",
-      "+test=fences",
-      "+test=registers",
-      "+test=stress"
+      "+test=workload +release=1.1",
+      "+test=core_reset +release=1.1",
+      "+test=config_reset +release=1.1",
+      "+test=backpressure +release=1.1",
+      "+test=reports +release=1.1",
+      "+test=fences +release=1.1",
+      "+test=registers +release=1.1",
+      "+test=stress +release=1.1",
+      "+test=bad_opcode +release=1.1"
     ]
   },
   "spec": "doc/specification.rst",

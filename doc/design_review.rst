@@ -268,3 +268,34 @@ specification and the configuration and sequencer RTL.
        reset.
      - ``+test=bad_opcode +release=1.1`` (each reset alone around the
        write).
+
+Power and area recovery review
+==============================
+
+The plan of release 1.2 (plan, section "Release 1.2: power and area
+recovery") was reviewed with the requirements and the plan, at the limits, in
+mode changes and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - With the release 1.1 RTL folded into ``rtl/`` and the 1.1 sign-off
+       configuration gone, a design file that still lists the eight runs of
+       1.0 without ``+release=1.1`` never tests the folded change, and the
+       register run fails on ``CONTROL`` bit 3.
+     - serious
+     - The commit that folds ``eco/1_1/rtl.patch`` into ``rtl/`` (its one
+       reason is release 1.1) gives ``design.json`` the nine runs of the 1.1
+       configuration, each with ``+release=1.1``. ``make bench`` runs the
+       same nine.
+     - ``signoff run signoff/tme.toml --only bench,coverage,mutants`` after
+       the fold: bench 12 of 12, lines 100% (511 of 511), branches 98.3%
+       (236 of 240), mutants 30 of 30 and 20 of 20 in control logic, the
+       bars of 1.0. ``make bench``: nine runs, each BENCH PASS.

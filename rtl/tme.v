@@ -83,6 +83,7 @@ module tme #(
   wire [15:0]    fence_count_async;
   wire [1:0]     busy;
   wire           bad_opcode;
+  wire           bad_opcode_clear;
   wire [255:0]   retire_count;
 
   // sweep side wires
@@ -145,6 +146,7 @@ module tme #(
     .pass_active       (pass_active),
     .clearing          (clearing),
     .bad_opcode        (bad_opcode),
+    .bad_opcode_clear  (bad_opcode_clear),
     .retire_count      (retire_count)
   );
 
@@ -206,6 +208,8 @@ module tme #(
     .pt_base             (pt_base),
     .busy                (busy),
     .bad_opcode          (bad_opcode),
+    .cfg_phase           (cfg_phase),
+    .bad_opcode_clear    (bad_opcode_clear),
     .dispatch_valid      (dispatch_valid),
     .dispatch_queue      (dispatch_queue),
     .dispatch_unmap      (dispatch_unmap),

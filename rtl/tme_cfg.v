@@ -35,6 +35,7 @@ module tme_cfg (
   input  wire         pass_active,
   input  wire         clearing,
   input  wire         bad_opcode,
+  output wire         bad_opcode_clear,
   input  wire [255:0] retire_count
 );
 
@@ -96,16 +97,22 @@ module tme_cfg (
   end
 
   // write the control register
-  reg [2:0] control;
+  reg [3:0] control;
 
   always @(posedge cfg_clk) begin
     if (!cfg_reset_n)
-      control <= 3'd0;
+      control <= 4'd0;
     else if (write_fire && aw_word == 10'd1 && w_strobe[0])
-      control <= w_data[2:0];
+      control <= w_data[3:0];
   end
 
   assign engine_enable = control[0];
+
+  // decode the bad-opcode clear
+  // The decode is a cfg_clk level that spans two core cycles. The sequencer takes it only
+  // with cfg_phase high, so the clear acts once, at the edge at which cfg_bvalid rises. Its
+  // path to the sequencer is timed as one core cycle, with no exception.
+  assign bad_opcode_clear = cfg_reset_n & write_fire & (aw_word == 10'd2) & w_strobe[0] & w_data[4];
 
   // hold a retire clear for one cfg_clk cycle
   wire [15:0] strobe_mask = {{8{w_strobe[1]}}, {8{w_strobe[0]}}};
@@ -169,10 +176,11 @@ module tme_cfg (
     end
   endgenerate
 
-  // raise the interrupt on unacknowledged fences
+  // raise the interrupt on unacknowledged fences and bad opcodes
   always @(posedge cfg_clk)
-    cfg_irq <= cfg_reset_n & ((control[1] & (fence_count_gfx != fence_ack[0])) |
-                              (control[2] & (fence_count_async != fence_ack[1])));
+    cfg_irq <= (cfg_reset_n & ((control[1] & (fence_count_gfx != fence_ack[0])) |
+                               (control[2] & (fence_count_async != fence_ack[1])))) |
+               (cfg_reset_n & control[3] & bad_opcode);
 
   // capture read address
   reg       ar_held;
@@ -198,7 +206,7 @@ module tme_cfg (
       6'd0: begin
         case (ar_word[3:0])
           4'd0: read_value = ID_VALUE;
-          4'd1: read_value = {29'd0, control};
+          4'd1: read_value = {28'd0, control};
           4'd2: read_value = {27'd0, bad_opcode, clearing, pass_active, busy};
           4'd4: read_value = {16'd0, fence_count_gfx};
           4'd5: read_value = {16'd0, fence_count_async};

@@ -17,6 +17,8 @@ module tme_sequencer (
   input  wire [447:0] pt_base,
   output reg  [1:0]   busy,
   output reg          bad_opcode,
+  input  wire         cfg_phase,
+  input  wire         bad_opcode_clear,
 
   // builder
   output wire         dispatch_valid,
@@ -258,6 +260,8 @@ module tme_sequencer (
   end
 
   // report status
+  // A bad opcode dispatched in the cycle that ends at the clear's edge wins, so no error
+  // after the write's response is lost.
   always @(posedge clk) begin
     if (!core_rst_n) begin
       busy <= 2'b00;
@@ -266,6 +270,8 @@ module tme_sequencer (
       busy <= queue_waiting | fetch_valid | head_valid | ~writes_done | range_of_queue | ranges_pending;
       if ((grant & head_bad) != 2'b00)
         bad_opcode <= 1'b1;
+      else if (cfg_phase && bad_opcode_clear)
+        bad_opcode <= 1'b0;
     end
   end
 

@@ -34,17 +34,17 @@ from a clean checkout with an empty build folder built every stage, the ECO of
 | 1.0.1 | d1249e0 | `make signoff` | the same layout, with an early timing model beside each late one |
 | 1.1 | 82b34d9 | `make signoff-1.1` | the bad-opcode interrupt as an ECO on the 1.0 layout, its abstract and timing models in `views/1_1/` |
 
-RTL freeze is declared at commit 4b8b093, the last change to `rtl/`. The
-outline is fixed with it: a 286.20 x 143.10 um die (40,955 um2, ratio 2:1) and
-a 284.04 x 140.94 um core at 52.0% starting utilization from the synthesized
-area. After freeze, a change asked for as an ECO goes in as a patch under
-`eco/`, to be applied to a copy, so that the frozen RTL and scripts still
-rebuild the database. Release 1.1 is the first such change
-(`eco/1_1/rtl.patch`, applied by `make rtl-1.1`). Any other RTL change after
-freeze needs a reason from a report, a review or a failing test, named in its
-commit and in `doc/design_review.rst`. The physical hold and slew repair on
-the routed block (`make eco`) is a scripted stage of the flow and changes no
-RTL.
+RTL freeze is declared at commit 4b8b093. The outline is fixed with it: a
+286.20 x 143.10 um die (40,955 um2, ratio 2:1) and a 284.04 x 140.94 um core
+at 52.0% starting utilization from the synthesized area. After freeze, a
+change asked for as an ECO goes in as a patch under `eco/`, applied to a copy,
+so that the frozen RTL and scripts still rebuild the database. Release 1.1 was
+such a change (`eco/1_1/rtl.patch` at commit 82b34d9). Release 1.2 folds that
+patch into `rtl/`, which is the one change to `rtl/` since freeze, and its one
+reason is release 1.1. Any other RTL change after freeze needs a reason from a
+report, a review or a failing test, named in its commit and in
+`doc/design_review.rst`. The physical hold and slew repair on the routed block
+(`make eco`) is a scripted stage of the flow and changes no RTL.
 
 ## Targets and results
 
@@ -131,13 +131,11 @@ single threads.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants under sign-off and the four-state simulation, beside the flow through global placement, the floorplan check and early sign-off on that database, and the project checks on their bad inputs; each step prints its verdict and time |
-| `make bench` | the testbench alone (Verilator), eight runs |
+| `make bench` | the testbench alone (Verilator), nine runs, each with `+release=1.1` |
 | `make model` | the two Murphi models (needs the Debian package `rumur`, which the target installs); `make model-faults` runs their fault variants, each of which must fail |
 | `make platform synth floorplan place cts route finish` | the seven-layer platform and the flow stages to GDS, each rerun when the content of its inputs changes |
 | `make eco` | the hold and slew repair on the routed block (`flow/scripts/eco.tcl`): the flow variant `eco`, with its database, netlist, parasitics and GDS |
 | `make views` | the hand-off views from the ECO's database: GDS, abstract LEF, six pairs of late and early Liberty models, netlist, SPEF and integration SDC; `make views-commit` copies the LEF and the models to `views/` and `views/early/` |
-| `make rtl-1.1`, `make bench-1.1`, `make synth-1.1` | the release 1.1 copy of the RTL (`eco/1_1/rtl.patch` applied), its bench with `+release=1.1` and nine runs, and its synthesis for the equivalence proof |
-| `make eco-1.1`, `make views-1.1`, `make signoff-1.1` | the bad-opcode ECO on the release 1.0 database (variant `eco_1_1`), its views, and its sign-off with `signoff/tme_1_1.toml` and the project's checks |
 | `make signoff` | every stage to GDS, the ECO and the views, then the sign-off command in both modes and the project's own checks (four-state simulation of the final netlist, scan shift through every chain, the targets that sign-off does not measure, the view checks and their bad inputs, the layout checks' bad inputs); `SIGNOFF_FLAGS=--record` adds the run to `runs/signoff.csv` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 

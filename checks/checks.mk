@@ -11,6 +11,8 @@ CHECKS_GDS  ?= $(wildcard $(CHECKS_RESULTS)/6_final.gds)
 # The floorplan database gives the starting utilization. The ECO variant has none of its own, so
 # make signoff names the base variant's.
 CHECKS_FLOORPLAN ?= $(CHECKS_RESULTS)/2_floorplan.odb
+# The placed database holds the chains in the order stitched after global placement
+CHECKS_PLACED ?= $(CHECKS_RESULTS)/3_place.odb
 # The routed database is timed with the flow's SPEF, an earlier one with a placement estimate
 CHECKS_SPEF ?= $(if $(filter %/6_final.odb,$(CHECKS_DB)),$(wildcard $(CHECKS_RESULTS)/6_final.spef))
 
@@ -20,7 +22,7 @@ FOUR_STATE_NETLIST ?=
 OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 2
 
 .PHONY: check-four-state check-scan-shift check-targets checks-bad-inputs layout-bad-inputs
-.PHONY: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad
+.PHONY: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad check-targets-skew-bad
 .PHONY: check-scan-stitch-bad check-targets-scan-ports-bad check-targets-latency-bad check-targets-latency-sinks-bad check-scan-order-bad
 
 # Unstitched global placement for the scan cases
@@ -51,7 +53,7 @@ check-targets:
 	@command -v openroad > /dev/null || { echo "CHECK targets FAIL no_openroad"; exit 1; }
 	@set -o pipefail; \
 	TARGETS_DB=$(CHECKS_DB) TARGETS_GDS=$(CHECKS_GDS) TARGETS_SPEF='$(CHECKS_SPEF)' TARGETS_FLOORPLAN=$(CHECKS_FLOORPLAN) \
-	  TARGETS_PLATFORM=$(CHECKS_PLATFORM) \
+	  TARGETS_PLACED=$(CHECKS_PLACED) TARGETS_PLATFORM=$(CHECKS_PLATFORM) \
 	  timeout 1800 $(OPENROAD_CHECK) checks/targets.tcl 2>&1 | tee $(CHECKS_WORK)/targets.log | grep --line-buffered -E '^(targets:|CHECK )'; \
 	  status=$$?; \
 	  if ! grep -q '^CHECK targets ' $(CHECKS_WORK)/targets.log; then \
@@ -61,7 +63,7 @@ check-targets:
 # Each bad input must make its check fail, for the reason named
 # The scan order case needs the clock tree, so it runs with the layout checks of make signoff
 # and not in continuous integration, which stops at placement.
-checks-bad-inputs: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad \
+checks-bad-inputs: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad check-targets-skew-bad \
   check-scan-stitch-bad check-targets-scan-ports-bad check-targets-latency-bad check-targets-latency-sinks-bad
 	@echo "checks: every bad input failed as it must"
 
@@ -108,6 +110,22 @@ check-targets-bad:
 	done
 	@grep '^CHECK targets FAIL' $(CHECKS_WORK)/targets_bad.log
 	@echo "checks: targets failed on the bad layout, as it must"
+
+# Six buffers more on one branch of the tree, a chain stitched anew out of its placed order, and
+# ports of the command link and scan alone
+check-targets-skew-bad:
+	@mkdir -p $(CHECKS_WORK)
+	@if TARGETS_DB=$(CHECKS_CASES)/targets_skew.def TARGETS_PLACED=$(CHECKS_CASES)/targets_skew_placed.def \
+	    TARGETS_SDC=$(CHECKS_CASES)/latency_long.sdc TARGETS_PLATFORM=$(CHECKS_PLATFORM) \
+	    timeout 600 $(OPENROAD_CHECK) checks/targets.tcl > $(CHECKS_WORK)/targets_skew_bad.log 2>&1; then \
+	  echo "checks: targets passed the skewed layout, see $(CHECKS_WORK)/targets_skew_bad.log"; exit 1; fi
+	@grep -E '^targets: FAIL clk spread at most 45 ps at SS: .* spread [0-9.]+ ps' $(CHECKS_WORK)/targets_skew_bad.log
+	@grep -E '^targets:   (command link|scan): [0-9]+ port registers? .* mean arrival [0-9.]+ ps at SS' $(CHECKS_WORK)/targets_skew_bad.log
+	@grep '^targets:   write link: no port$$' $(CHECKS_WORK)/targets_skew_bad.log
+	@grep '^targets: FAIL mean clock arrival at the port registers' $(CHECKS_WORK)/targets_skew_bad.log
+	@grep -E '^targets: FAIL scan hop wire at most 1.5 times the stitched order: .* ratio [0-9.]+' $(CHECKS_WORK)/targets_skew_bad.log
+	@grep '^CHECK targets FAIL' $(CHECKS_WORK)/targets_skew_bad.log
+	@echo "checks: targets failed on the skewed layout, as it must"
 
 # Cut the cfg_clk chain after its segment, so the stitching check must find the faults
 check-scan-stitch-bad: $(CHECKS_GP_DB)

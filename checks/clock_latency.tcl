@@ -137,7 +137,7 @@ foreach pin [all_registers -clock_pins] {
     lappend faults "$name has the arrival '$time'"
     continue
   }
-  dict lappend arrivals $clock [list $time $name]
+  dict lappend arrivals $clock [list $time $name [[$iterm getInst] getName]]
   set master [[[$iterm getInst] getMaster] getName]
   set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "SRAMs" : [regexp {^D[HL]L} $master] ? "latches" : "flip-flops"}]
   dict incr kinds "$clock $kind"
@@ -156,6 +156,17 @@ if {[llength $faults]} {
   }
   puts "latency: FAIL [llength $faults] faults in the clock tree at $corner"
   exit 1
+}
+
+# List every sink when asked
+# Each line is a Tcl list of clock, corner, arrival in ps and instance, as the database names it.
+if {[info exists ::env(LATENCY_SINKS)] && $::env(LATENCY_SINKS)} {
+  dict for {clock entries} $arrivals {
+    foreach entry $entries {
+      lassign $entry time name instance
+      puts "sink: [list $clock $corner [format %.2f $time] $instance]"
+    }
+  }
 }
 
 # Report each clock

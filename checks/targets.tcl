@@ -84,10 +84,12 @@ if {[catch {direct_sinks clk} sinks]} {
 # mixes the corners when several are loaded together.
 set spef_files [expr {[llength $spef] == 1 ? [list $spef $spef] : $spef}]
 set latency [dict create]
+set sink_arrival [dict create]
 foreach corner {slow fast} corner_spef $spef_files {
   if {$timing_fault ne ""} {
     break
   }
+  set ::env(LATENCY_SINKS) 1
   set ::env(LATENCY_DB) $design
   set ::env(LATENCY_CORNER) $corner
   set ::env(LATENCY_PLATFORM) $platform
@@ -102,6 +104,9 @@ foreach corner {slow fast} corner_spef $spef_files {
       puts "targets: $line"
     } elseif {[string match "latency: *" $line]} {
       puts "targets: $line"
+    } elseif {[string match "sink: *" $line]} {
+      lassign [string range $line 6 end] clock at time instance
+      dict set sink_arrival $corner $instance [list $clock $time]
     }
   }
   if {$status} {
@@ -131,6 +136,190 @@ foreach clock {clk cfg_clk} limit {350 420} {
   lassign [dict get $latency $clock fast] fast fast_pin
   result $name [expr {max($slow, $fast) <= $limit ? "PASS" : "FAIL"}] \
     "slow [format %.1f $slow] ps at $slow_pin, fast [format %.1f $fast] ps at $fast_pin$parasitics"
+}
+
+# Spread of the clk arrival at SS
+# The arrival is the one of the insertion-delay item: the clock's rising edge at the pin, late
+# path, nominal delays.
+set name "clk spread at most 45 ps at SS"
+if {$timing_fault ne ""} {
+  result $name FAIL $timing_fault
+} elseif {![dict exists $sink_arrival slow]} {
+  result $name FAIL "no sink arrival read at slow"
+} else {
+  set times {}
+  set sram_times {}
+  dict for {instance entry} [dict get $sink_arrival slow] {
+    lassign $entry clock time
+    if {$clock ne "clk"} {
+      continue
+    }
+    lappend times [list $time $instance]
+    if {[[[$block findInst $instance] getMaster] isBlock]} {
+      lappend sram_times $time
+    }
+  }
+  if {![llength $times]} {
+    result $name FAIL "no clk sink listed at slow"
+  } else {
+    set times [lsort -real -index 0 $times]
+    lassign [lindex $times 0] low low_instance
+    lassign [lindex $times end] high high_instance
+    set spread [expr {$high - $low}]
+    set srams ""
+    if {[llength $sram_times]} {
+      set sram_times [lsort -real $sram_times]
+      set srams ", SRAM clock pins [format %.1f [lindex $sram_times 0]] to [format %.1f [lindex $sram_times end]] ps"
+    }
+    result $name [expr {$spread <= 45.0 ? "PASS" : "FAIL"}] \
+      "[format %.1f $low] ps at $low_instance to [format %.1f $high] ps at $high_instance, spread\
+      [format %.1f $spread] ps over [llength $times] registers and SRAMs$srams$parasitics"
+  }
+}
+
+# Registers next to the ports
+# A trace from an input runs forward through every cell that is no register, latch, SRAM or clock
+# gate, and a trace from an output runs back the same way. A clock gate, a tie cell or another port
+# ends a trace without a register.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} [$master getName]]}]
+}
+
+proc port_registers {bterm} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set found [dict create]
+  set queue [list [$bterm getNet]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      if {[regexp {^(ICG|TIE)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {$input ? [$next isOutputSignal] : [$next isInputSignal]} {
+          lappend queue [$next getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Mean clock arrival at the port registers of each interface
+# The first pattern that a port matches names its interface. scan_en is an interface of its own,
+# because it reaches the SE pin of every scan flop, and its mean would hide the chain ends.
+set name "mean clock arrival at the port registers of each interface, SS and FF"
+set interfaces {
+  "command link" {cmd_* rst_n cfg_phase}
+  "write link" {wr_*}
+  "texture links" {tex_*}
+  "AXI4-Lite" {cfg_*}
+  "scan" {scan_in* scan_out*}
+  "scan enable" {scan_en}
+}
+set members [dict create]
+set port_faults {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getSigType] ne "SIGNAL" || $port eq "clk"} {
+    continue
+  }
+  set interface ""
+  dict for {candidate patterns} $interfaces {
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        set interface $candidate
+        break
+      }
+    }
+    if {$interface ne ""} {
+      break
+    }
+  }
+  if {$interface eq ""} {
+    lappend port_faults "port $port belongs to no interface"
+    continue
+  }
+  dict lappend members $interface $bterm
+}
+if {$timing_fault ne ""} {
+  result $name FAIL $timing_fault
+} else {
+  set measured 0
+  dict for {interface patterns} $interfaces {
+    if {![dict exists $members $interface]} {
+      lappend port_faults "$interface: no port"
+      continue
+    }
+    set registers [dict create]
+    set open_ports 0
+    foreach bterm [dict get $members $interface] {
+      set found [port_registers $bterm]
+      if {![llength $found]} {
+        incr open_ports
+      }
+      foreach instance $found {
+        dict set registers $instance 1
+      }
+    }
+    set port_count [llength [dict get $members $interface]]
+    if {![dict size $registers]} {
+      lappend port_faults "$interface: no register behind its $port_count ports"
+      continue
+    }
+    set means {}
+    set clocks [dict create]
+    foreach corner {slow fast} {
+      set total 0.0
+      set missing {}
+      foreach instance [dict keys $registers] {
+        if {![dict exists $sink_arrival $corner $instance]} {
+          lappend missing $instance
+          continue
+        }
+        lassign [dict get $sink_arrival $corner $instance] clock time
+        set total [expr {$total + $time}]
+        if {$corner eq "slow"} {
+          dict incr clocks $clock
+        }
+      }
+      if {[llength $missing]} {
+        lappend port_faults "$interface: [llength $missing] port registers without a clock arrival at $corner, such as [lindex $missing 0]"
+        break
+      }
+      lappend means [expr {$total / [dict size $registers]}]
+    }
+    if {[llength $means] != 2} {
+      continue
+    }
+    set clock_counts [lmap clock [lsort [dict keys $clocks]] { format "%s %d" $clock [dict get $clocks $clock] }]
+    puts [format "targets:   %s: %d %s (%s) next to %d of %d ports, mean arrival %.1f ps at SS, %.1f ps at FF" \
+      $interface [dict size $registers] [expr {[dict size $registers] == 1 ? "port register" : "port registers"}] \
+      [join $clock_counts {, }] [expr {$port_count - $open_ports}] $port_count {*}$means]
+    incr measured
+  }
+  foreach fault [lrange $port_faults 0 7] {
+    puts "targets:   $fault"
+  }
+  if {[llength $port_faults]} {
+    result $name FAIL "[llength $port_faults] faults, $measured of [dict size $interfaces] interfaces measured"
+  } else {
+    result $name PASS "$measured interfaces measured$parasitics"
+  }
 }
 
 # SLVT share of the cells
@@ -369,6 +558,90 @@ if {[llength [dict get $trace faults]]} {
   } else {
     result $name PASS "[llength $chains] chains, $cfg_count cfg_clk registers in\
       $segments [expr {$segments == 1 ? "segment" : "segments"}]"
+  }
+}
+
+# Scan hop wire against the stitched order
+# The chains are traced and their hops measured by the procedures of the flow's ordering script,
+# so that the figures match its report. Only the procedures are taken from the script, because
+# its body orders the chains again.
+set name "scan hop wire at most 1.5 times the stitched order"
+set placed [setting TARGETS_PLACED [file join [file dirname $design] 3_place.odb]]
+set order_script [file join $root flow scripts scan_order.tcl]
+
+proc hop_wire {block} {
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set indices {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+      lappend indices $index
+    }
+  }
+  if {![llength $indices]} {
+    error "no scan_in port"
+  }
+  set wire 0
+  foreach index [lsort -integer $indices] {
+    lassign [scan_order_trace $block $index] elements
+    incr wire [lindex [scan_order_hops $elements] 2]
+  }
+  return [list [llength $indices] [expr {$wire / $micron}]]
+}
+
+proc open_block {path} {
+  global platform
+  set db [odb::dbDatabase_create]
+  if {[file extension $path] ne ".def"} {
+    odb::read_db $db $path
+    return [[$db getChip] getBlock]
+  }
+  odb::read_lef $db $platform/lef/asap7_tech_1x_201209.lef
+  foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
+    odb::read_lef $db $lef
+  }
+  foreach sram {fakeram_256x128 fakeram7_64x256 fakeram7_128x64} {
+    odb::read_lef $db $platform/lef/$sram.lef
+  }
+  return [[odb::read_def [$db getTech] $path] getBlock]
+}
+
+if {![file exists $order_script]} {
+  result $name FAIL "$order_script not found"
+} elseif {![file exists $placed]} {
+  result $name FAIL "placed database $placed not found"
+} else {
+  # Take the procedures of the ordering script
+  set source [open $order_script]
+  set command ""
+  foreach line [split [read $source] "\n"] {
+    append command $line "\n"
+    if {[info complete $command]} {
+      if {[regexp {^\s*proc\s} $command]} {
+        eval $command
+      }
+      set command ""
+    }
+  }
+  close $source
+
+  puts "targets: reading the stitched chains of $placed"
+  if {[catch {hop_wire $block} final]} {
+    result $name FAIL "chains of [file tail $design] not traced: $final"
+  } elseif {[catch {hop_wire [open_block $placed]} stitched]} {
+    result $name FAIL "chains of [file tail $placed] not traced: $stitched"
+  } else {
+    lassign $final final_chains final_wire
+    lassign $stitched stitched_chains stitched_wire
+    if {$final_chains != $stitched_chains} {
+      result $name FAIL "$final_chains chains in [file tail $design], $stitched_chains in [file tail $placed]"
+    } elseif {$stitched_wire <= 0} {
+      result $name FAIL "no stitched hop wire in [file tail $placed]"
+    } else {
+      set ratio [expr {$final_wire / $stitched_wire}]
+      result $name [expr {$ratio <= 1.5 ? "PASS" : "FAIL"}] \
+        "[format %.0f $final_wire] um in [file tail $design] against [format %.0f $stitched_wire] um stitched in\
+        [file tail $placed], ratio [format %.2f $ratio], $final_chains chains"
+    }
   }
 }
 

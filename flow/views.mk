@@ -96,7 +96,7 @@ VIEWS_ALL := $(VIEWS_DIR)/gds/tme.gds $(VIEWS_DIR)/lef/tme.lef $(VIEWS_DIR)/veri
   $(VIEWS_CONSTRAINTS) $(VIEWS_MODELS) $(VIEWS_EARLY_MODELS)
 
 .PHONY: views views-commit check-views check-views-case check-views-abstract check-views-timing
-.PHONY: check-views-abstract-case check-views-timing-case
+.PHONY: check-views-abstract-case check-views-timing-case abstract-pins-table check-abstract-pins check-abstract-pins-bad
 
 views: $(VIEWS_ALL)
 	@echo "views: $(VIEWS_VARIANT) block in $(VIEWS_DIR)"
@@ -110,7 +110,7 @@ views-commit: $(VIEWS_DIR)/lef/tme.lef $(VIEWS_MODELS) $(VIEWS_EARLY_MODELS)
 # View checks
 VIEWS_CHECK_WORK := $(VIEWS_DIR)/check
 
-check-views: check-views-abstract check-views-timing
+check-views: check-views-abstract check-views-timing check-abstract-pins
 
 check-views-abstract: $(VIEWS_DIR)/lef/tme.lef
 	@mkdir -p $(VIEWS_CHECK_WORK)
@@ -118,6 +118,28 @@ check-views-abstract: $(VIEWS_DIR)/lef/tme.lef
 	  timeout 900 $(VIEWS_OPENROAD) checks/view_abstract.tcl 2>&1 | tee $(VIEWS_CHECK_WORK)/abstract.log \
 	  | grep --line-buffered -E '^(view_abstract:|CHECK )'; \
 	  grep -q '^CHECK view_abstract PASS' $(VIEWS_CHECK_WORK)/abstract.log
+
+# Outline and pins against release 1.1
+# The partition swaps the abstract without a floorplan change, so the outline and every pin's
+# direction, layer, rectangle and place in the order must stay as in the committed table, which
+# abstract-pins-table writes from the release's abstract.
+ABSTRACT_PINS_COMMIT := 82b34d9
+ABSTRACT_PINS_SOURCE := views/1_1/tme.lef
+ABSTRACT_PINS_TABLE  := views/pins_1_1.txt
+ABSTRACT_PINS_LEF    ?= $(VIEWS_DIR)/lef/tme.lef
+
+abstract-pins-table:
+	@mkdir -p $(VIEWS_CHECK_WORK)
+	git show $(ABSTRACT_PINS_COMMIT):$(ABSTRACT_PINS_SOURCE) > $(VIEWS_CHECK_WORK)/tme_1_1.lef
+	tclsh checks/abstract_pins.tcl --write $(ABSTRACT_PINS_TABLE) \
+	  --from "release 1.1, $(ABSTRACT_PINS_SOURCE) at $(ABSTRACT_PINS_COMMIT) (make abstract-pins-table)" \
+	  $(VIEWS_CHECK_WORK)/tme_1_1.lef
+
+check-abstract-pins: $(ABSTRACT_PINS_LEF)
+	@mkdir -p $(VIEWS_CHECK_WORK)
+	@set -o pipefail; timeout 300 tclsh checks/abstract_pins.tcl $< $(ABSTRACT_PINS_TABLE) 2>&1 \
+	  | tee $(VIEWS_CHECK_WORK)/abstract_pins.log; \
+	  grep -q '^CHECK abstract_pins PASS' $(VIEWS_CHECK_WORK)/abstract_pins.log
 
 # Run one pair of models against its flat timing: mode, corner, late model, early model, how
 # the pair is read (pair: -max and -min as the integration notes say), log name
@@ -141,7 +163,7 @@ check-views-timing: $(VIEWS_MODELS) $(VIEWS_EARLY_MODELS) $(VIEWS_CONSTRAINTS)
 # Each must make its check fail, for the reason named.
 VIEWS_CASES := tests/cases/views
 
-check-views-case: check-views-abstract-case check-views-timing-case
+check-views-case: check-views-abstract-case check-views-timing-case check-abstract-pins-bad
 	@echo "views: every bad view failed its check, as it must"
 
 # One pin moved to another edge, one left out and a supply pin in the middle of M7
@@ -156,6 +178,25 @@ check-views-abstract-case: $(VIEWS_DIR)/lef/tme.lef
 	done
 	@grep '^CHECK view_abstract FAIL' $(VIEWS_CHECK_WORK)/abstract_bad.log
 	@echo "views: view_abstract failed on the bad abstract, as it must"
+
+# The release's own abstract with cmd_valid one track south on the west edge
+ABSTRACT_PINS_MOVED := RECT  0 88.56 0.24 88.584 ;
+
+check-abstract-pins-bad:
+	@mkdir -p $(VIEWS_CHECK_WORK)
+	git show $(ABSTRACT_PINS_COMMIT):$(ABSTRACT_PINS_SOURCE) > $(VIEWS_CHECK_WORK)/tme_1_1.lef
+	sed '/^  PIN cmd_valid$$/,/^  END cmd_valid$$/s/RECT  0 88.704 0.24 88.728 ;/$(ABSTRACT_PINS_MOVED)/' \
+	  $(VIEWS_CHECK_WORK)/tme_1_1.lef > $(VIEWS_CHECK_WORK)/pin_moved.lef
+	@if cmp -s $(VIEWS_CHECK_WORK)/tme_1_1.lef $(VIEWS_CHECK_WORK)/pin_moved.lef; then \
+	  echo "views: the edit left cmd_valid where it was"; exit 1; fi
+	@if timeout 300 tclsh checks/abstract_pins.tcl $(VIEWS_CHECK_WORK)/pin_moved.lef $(ABSTRACT_PINS_TABLE) \
+	    > $(VIEWS_CHECK_WORK)/abstract_pins_bad.log 2>&1; then \
+	  echo "views: abstract_pins passed the moved pin, see $(VIEWS_CHECK_WORK)/abstract_pins_bad.log"; exit 1; fi
+	@grep '^abstract_pins:   cmd_valid: M4 0.000 88.560 0.240 88.584, release M4 0.000 88.704 0.240 88.728$$' \
+	  $(VIEWS_CHECK_WORK)/abstract_pins_bad.log
+	@grep '^abstract_pins: FAIL pin layers and rectangles' $(VIEWS_CHECK_WORK)/abstract_pins_bad.log
+	@grep '^CHECK abstract_pins FAIL' $(VIEWS_CHECK_WORK)/abstract_pins_bad.log
+	@echo "views: abstract_pins failed on the moved pin, as it must"
 
 # Each case runs the func pair at SS and must fail for the reason named:
 # - the late cmd_ready arc 20% slower fails output setup;

@@ -64,7 +64,8 @@ check-targets:
 # The scan order case needs the clock tree, so it runs with the layout checks of make signoff
 # and not in continuous integration, which stops at placement.
 checks-bad-inputs: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad check-targets-skew-bad \
-  check-scan-stitch-bad check-targets-scan-ports-bad check-targets-latency-bad check-targets-latency-sinks-bad
+  check-scan-stitch-bad check-targets-scan-ports-bad check-targets-latency-bad check-targets-latency-sinks-bad \
+  check-hold-cells-bad
 	@echo "checks: every bad input failed as it must"
 
 layout-bad-inputs: check-scan-order-bad
@@ -193,3 +194,37 @@ check-scan-order-bad: $(CHECKS_RESULTS)/4_cts.odb
 	@grep '^order_broken: stopped' $(CHECKS_WORK)/order_broken.log
 	@grep '^order_broken: PASS' $(CHECKS_WORK)/order_broken.log
 	@echo "checks: the ordering stopped on the open chain, as it must"
+
+# Hold cells by cause
+# The routed database is timed with its SPEF, the clock-tree database with a placement estimate.
+HOLD_CELLS_WORK ?= $(CHECKS_WORK)/hold_cells
+
+.PHONY: check-hold-cells check-hold-cells-bad
+
+check-hold-cells:
+	@mkdir -p $(HOLD_CELLS_WORK)
+	@command -v openroad > /dev/null || { echo "CHECK hold_cells FAIL no_openroad"; exit 1; }
+	@set -o pipefail; \
+	HOLD_CELLS_DB=$(CHECKS_DB) HOLD_CELLS_SPEF='$(CHECKS_SPEF)' HOLD_CELLS_PLATFORM=$(CHECKS_PLATFORM) \
+	  HOLD_CELLS_WORK=$(HOLD_CELLS_WORK) \
+	  timeout 1800 $(OPENROAD_CHECK) checks/hold_cells.tcl 2>&1 | tee $(HOLD_CELLS_WORK)/hold_cells.log \
+	  | grep --line-buffered -E '^(hold_cells:|CHECK )'; \
+	  status=$$?; \
+	  if ! grep -q '^CHECK hold_cells ' $(HOLD_CELLS_WORK)/hold_cells.log; then \
+	    echo "CHECK hold_cells FAIL no_result, see $(HOLD_CELLS_WORK)/hold_cells.log"; exit 1; fi; \
+	  [ $$status -eq 0 ] && grep -q '^CHECK hold_cells PASS' $(HOLD_CELLS_WORK)/hold_cells.log
+
+# hold_1 drives an inverter without a load and slow_2 drives nothing, so neither reaches an
+# endpoint, while hold_0 on a scan hop is still attributed.
+check-hold-cells-bad:
+	@mkdir -p $(CHECKS_WORK)/hold_cells_bad
+	@if HOLD_CELLS_DB=$(CHECKS_CASES)/hold_unloaded.def HOLD_CELLS_SDC=$(CHECKS_CASES)/hold_unloaded.sdc \
+	    HOLD_CELLS_SHIFT_SDC=$(CHECKS_CASES)/hold_unloaded.sdc HOLD_CELLS_PLATFORM=$(CHECKS_PLATFORM) \
+	    HOLD_CELLS_WORK=$(CHECKS_WORK)/hold_cells_bad timeout 600 $(OPENROAD_CHECK) checks/hold_cells.tcl \
+	    > $(CHECKS_WORK)/hold_cells_bad.log 2>&1; then \
+	  echo "checks: hold_cells passed the unloaded hold cells, see $(CHECKS_WORK)/hold_cells_bad.log"; exit 1; fi
+	@grep -E '^hold_cells: scan hop within one leaf +1 +1 ' $(CHECKS_WORK)/hold_cells_bad.log
+	@grep '^hold_cells:   hold_1 (HB4xp67_ASAP7_75t_R) reaches no endpoint$$' $(CHECKS_WORK)/hold_cells_bad.log
+	@grep '^hold_cells:   slow_2 (HB2xp67_ASAP7_75t_R) reaches no endpoint$$' $(CHECKS_WORK)/hold_cells_bad.log
+	@grep '^CHECK hold_cells FAIL 2 faults' $(CHECKS_WORK)/hold_cells_bad.log
+	@echo "checks: hold_cells failed on the unloaded hold cells, as it must"

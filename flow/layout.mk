@@ -16,6 +16,14 @@ export CTS_ARGS = -buf_list $(CLOCK_BUFFER_CELL) -root_buf $(CLOCK_BUFFER_CELL) 
   -sink_clustering_enable -sink_clustering_max_diameter 30 \
   -macro_clustering_size 10 -macro_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none
+# Early gates and leaves are delayed by small buffers, which drive a single clock pin each.
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+# A clock gate whose registers spread wider than this (width plus height, um) is copied for each part.
+export CLOCK_GATE_SPAN = 60
+# cfg_clk lands this many ps after the median clk register at SS.
+export CFG_CLK_LAG = 10
+# An SRAM with setup to spare takes its clock this many ps before its registers at SS.
+export SRAM_CLOCK_LEAD = 70
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_prep.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -27,6 +35,12 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 # The SDC is in ps, so both margins are too. Hold keeps 15 ps for the flat timing of the
 # chip and for the fast corner's own extraction.
 export HOLD_SLACK_MARGIN  = 15
+# A scan hop between two flops of one leaf keeps its skew in any chip, so it takes less.
+export SCAN_LEAF_HOLD_MARGIN = 5
+# Scan chains stay in a leaf while a flop of the same leaf lies within this many um more than the nearest flop.
+export SCAN_LEAF_PENALTY = 4
+# A hop to a leaf whose clock is not at least 5 ps earlier at FF costs this many um more again.
+export SCAN_LEAF_CLIMB = 20
 export SETUP_SLACK_MARGIN = 0
 
 # routing

@@ -67,6 +67,21 @@ proc add_clock_buffer {name inputs source x y} {
   return $inst
 }
 
+# Location for the driver of an SRAM's clock pin, just outside the macro's edge beside the pin
+# A driver put on the pin itself lies inside the macro, and legalization moved one 40 ps of
+# wire away at FF.
+proc sram_driver_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set gap [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - $gap}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  return [list $x $y]
+}
+
 proc refresh_timing {} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -275,7 +290,7 @@ foreach net [dict keys $leaf_nets] {
     continue
   }
   foreach sram $srams {
-    add_clock_buffer clkbuf_sram_$split [list [lindex $sram 0]] $parent {*}[lrange $sram 1 2]
+    add_clock_buffer clkbuf_sram_$split [list [lindex $sram 0]] $parent {*}[sram_driver_location [lindex $sram 0]]
     incr split
   }
   set xs [lmap load $loads {lindex $load 1}]
@@ -307,50 +322,407 @@ foreach net [dict keys $leaf_nets] {
 refresh_timing
 puts "clock: $split wide leaves and SRAMs given a second driver"
 
-# Delay the early leaves
-# Leaves behind shallow clock gates land up to 50 ps before the mean, which costs hold buffers
-# on every path from them into the rest of the core. Each leaf that is more than 25 ps early gets
-# buffers ahead of its driver, as many as fit in its lead less 15 ps. The delay of one buffer is
-# measured on the earliest leaf first.
-set overall [mean_arrival $all_sinks]
-set early {}
-set leaf_nets {}
+# Balance the clock gates and the leaves
+# The tree builder balances each gated subtree as one sink and puts chains of delay buffers
+# above the builder's slot gates, so that release 1.1 clocked its registers from 241 to 333 ps
+# at SS. Every clock gate, and then every leaf, is moved towards the median arrival of the clk
+# registers. A late one is joined to an earlier net of its own branch, which frees the buffers
+# between them, and an early one gets small delay buffers ahead of it. A small buffer drives one
+# clock pin, so it costs far less power than a tree buffer.
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+if {$delay_master eq "NULL"} {
+  error "clock: no cell $::env(CLOCK_DELAY_CELL)"
+}
+
+# Arrival at SS of one clock at a pin, in ps
+proc pin_arrival {iterm clock} {
+  set inst [$iterm getInst]
+  set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    return ""
+  }
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival $clock slow]} {
+    return ""
+  }
+  return [expr {[dict get $arrival $clock slow] * 1e12}]
+}
+
+# Mean arrival of one clock over some pins
+proc clock_mean {iterms clock} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [pin_arrival $iterm $clock]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# Register and SRAM clock pins below a net, through buffers and clock gates
+proc subtree_sinks {root} {
+  set sinks {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[dict exists $::clock_pins $iterm] || [regexp {^DLL} $master_name]} {
+        lappend sinks $iterm
+      } elseif {[regexp {^BUF} $master_name] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^ICG} $master_name] && [[$iterm getMTerm] getName] eq "CLK" \
+                && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Move a clock input to the net whose arrival brings its sinks nearest the target
+# The input is first compared with each net above it through buffers alone. An input that is
+# still early gets delay buffers, as many as fit in its lead less half a buffer.
+proc retarget {input sinks clock target tolerance {earlier 1} {reach ""}} {
+  if {$reach eq ""} {
+    set reach $::retarget_reach
+  }
+  if {[$input getNet] eq "NULL" || ![llength $sinks]} {
+    return none
+  }
+  set mean [clock_mean $sinks $clock]
+  set here [pin_arrival $input $::balance_clock]
+  if {$mean eq "" || $here eq ""} {
+    return none
+  }
+  set best_net [$input getNet]
+  set best_mean $mean
+  set net $best_net
+  lassign [[$input getInst] getLocation] input_x input_y
+  while {$earlier && $mean > $target + $tolerance} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lassign [[$driver getInst] getLocation] x y
+    if {[ord::dbu_to_microns [expr {abs($x - $input_x) + abs($y - $input_y)}]] > $reach} {
+      break
+    }
+    set upstream [[$driver getInst] findITerm A]
+    if {[$upstream getNet] eq "NULL"} {
+      break
+    }
+    set arrival [pin_arrival $upstream $::balance_clock]
+    if {$arrival eq ""} {
+      break
+    }
+    set net [$upstream getNet]
+    set predicted [expr {$mean - ($here - $arrival)}]
+    set added [expr {[dict exists $::retarget_loads $net] ? [dict get $::retarget_loads $net] : 0}]
+    if {$added >= $::retarget_limit || [llength [$net getITerms]] > 17} {
+      continue
+    }
+    if {abs($predicted - $target) < abs($best_mean - $target)} {
+      set best_net $net
+      set best_mean $predicted
+    }
+  }
+  if {$best_net ne [$input getNet]} {
+    dict incr ::retarget_loads $best_net
+    $input disconnect
+    $input connect $best_net
+    return earlier
+  }
+  if {$mean < $target - $tolerance} {
+    set count [expr {min(4, int(floor(($target - $mean) / $::delay_step + 0.5)))}]
+    if {$count < 1} {
+      return none
+    }
+    set inst [$input getInst]
+    lassign [$inst getLocation] x y
+    set source [$input getNet]
+    for {set added 0} {$added < $count} {incr added} {
+      set buffer [odb::dbInst_create [ord::get_db_block] $::delay_master clkdelay_$::delay_count]
+      set net [odb::dbNet_create [ord::get_db_block] clkdelay_${::delay_count}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      set source $net
+      incr ::delay_count
+    }
+    $input disconnect
+    $input connect $source
+    return later
+  }
+  return none
+}
+set ::delay_master $delay_master
+set ::delay_count 0
+set ::delay_step 15.0
+
+# A net farther than this adds wire delay that the prediction leaves out
+set ::retarget_reach 60.0
+
+# Each net takes at most four moved inputs a round and 16 loads in all, so that no buffer is
+# loaded far past its tree's fanout
+set ::retarget_loads [dict create]
+set ::retarget_limit 4
+
+# Remove the buffers left without a load
+proc remove_unloaded {} {
+  set removed 1
+  set count 0
+  while {$removed} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set output [$inst findITerm Y]
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set removed 1
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Median arrival of the clk registers and SRAMs
+proc clock_median {} {
+  set arrivals {}
+  dict for {iterm pin} $::clock_pins {
+    set arrival [pin_arrival $iterm clk]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list [lindex $arrivals [expr {[llength $arrivals] / 2}]] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+set ::balance_clock clk
+lassign [clock_median] target earliest latest
+puts [format "clock: clk at SS %.1f to %.1f ps, median %.1f ps before balancing" $earliest $latest $target]
+
+# Move every clock cell from the root down
+# Each buffer and clock gate of the clk tree is a node with the registers and SRAMs below it. The
+# nodes are taken level by level from the port. A node whose sinks come late on average moves its
+# input to a net above it, and one whose sinks come early gets delay buffers ahead of it, in both
+# cases only as far as keeps its own earliest and latest sink inside the window around the
+# target. A move high in the tree shifts a whole branch at once, so the nodes below only correct
+# what is left.
+set window 12.0
+proc node_output {inst} {
+  foreach pin {Y GCLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+proc node_input {inst} {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Find the nodes by level, and the sinks below each
+set levels {}
+set node_sinks [dict create]
+set level [list [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]]
+while {[llength $level]} {
+  lappend levels $level
+  set next {}
+  foreach inst $level {
+    set net [node_output $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master_name [[$load getMaster] getName]
+      if {[string match *u_cfg_gate* [$load getName]]} {
+        continue
+      }
+      if {[regexp {^BUF} $master_name] || ([regexp {^ICG} $master_name] && [[$iterm getMTerm] getName] eq "CLK")} {
+        lappend next $load
+      }
+    }
+  }
+  set level $next
+}
+foreach level [lreverse $levels] {
+  foreach inst $level {
+    set sinks {}
+    set net [node_output $inst]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[dict exists $node_sinks $load]} {
+          lappend sinks {*}[dict get $node_sinks $load]
+        } elseif {[dict exists $::clock_pins $iterm]} {
+          lappend sinks $iterm
+        }
+      }
+    }
+    dict set node_sinks $inst $sinks
+  }
+}
+puts "clock: [llength $levels] levels of clock cells below the port"
+
+# Arrival of every sink at SS
+proc sink_arrivals {} {
+  set arrivals [dict create]
+  dict for {iterm pin} $::clock_pins {
+    set arrival [pin_arrival $iterm clk]
+    if {$arrival ne ""} {
+      dict set arrivals $iterm $arrival
+    }
+  }
+  return $arrivals
+}
+
+set moved 0
+set delayed 0
+set depth 0
+foreach level $levels {
+  set arrivals [sink_arrivals]
+  set ::retarget_loads [dict create]
+  foreach inst $level {
+    set values {}
+    foreach iterm [dict get $node_sinks $inst] {
+      if {[dict exists $arrivals $iterm]} {
+        lappend values [dict get $arrivals $iterm]
+      }
+    }
+    if {![llength $values]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    set input [node_input $inst]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+
+    # Move a late node up
+    # A leaf driver moved onto its parent's net loads that net and makes every leaf beside it late,
+    # so only clock gates, which load a net with one pin, and buffers above 20 sinks move.
+    if {$mean > $target + $window / 2 && ([llength $values] > 20 || [regexp {^ICG} [[$inst getMaster] getName]])} {
+      set here [pin_arrival $input clk]
+      if {$here eq ""} {
+        continue
+      }
+      set best_net ""
+      set best_mean $mean
+      set net [$input getNet]
+      lassign [$inst getLocation] input_x input_y
+      while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        lassign [[$driver getInst] getLocation] x y
+        if {[ord::dbu_to_microns [expr {abs($x - $input_x) + abs($y - $input_y)}]] > $::retarget_reach} {
+          break
+        }
+        set upstream [[$driver getInst] findITerm A]
+        if {[$upstream getNet] eq "NULL"} {
+          break
+        }
+        set arrival [pin_arrival $upstream clk]
+        if {$arrival eq ""} {
+          break
+        }
+        set net [$upstream getNet]
+        set shift [expr {$here - $arrival}]
+        set added [expr {[dict exists $::retarget_loads $net] ? [dict get $::retarget_loads $net] : 0}]
+        if {$added >= $::retarget_limit || [llength [$net getITerms]] > 17 || $earliest - $shift < $target - $window} {
+          continue
+        }
+        if {abs($mean - $shift - $target) < abs($best_mean - $target)} {
+          set best_net $net
+          set best_mean [expr {$mean - $shift}]
+        }
+      }
+      if {$best_net ne ""} {
+        dict incr ::retarget_loads $best_net
+        $input disconnect
+        $input connect $best_net
+        incr moved
+      }
+      continue
+    }
+
+    # Delay an early node
+    if {$mean < $target - $window / 2} {
+      set count [expr {int(floor(min($target - $mean, $target + $window - $latest) / $::delay_step))}]
+      set count [expr {min(4, $count)}]
+      if {$count < 1} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set source [$input getNet]
+      for {set added 0} {$added < $count} {incr added} {
+        set buffer [odb::dbInst_create $block $::delay_master clkdelay_$::delay_count]
+        set net [odb::dbNet_create $block clkdelay_${::delay_count}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        set source $net
+        incr ::delay_count
+      }
+      $input disconnect
+      $input connect $source
+      incr delayed
+    }
+  }
+  set freed [remove_unloaded]
+  refresh_timing
+  if {$depth == 0 || $moved + $delayed} {
+    lassign [clock_median] median earliest latest
+    puts [format "clock: level %d, %d nodes, %d moved up and %d delayed so far, %d buffers freed, clk %.1f to %.1f ps" \
+      $depth [llength $level] $moved $delayed $freed $earliest $latest]
+  }
+  incr depth
+}
+puts "clock: $::delay_count delay buffers of $::env(CLOCK_DELAY_CELL) added"
+
+# Report the earliest and latest leaves
+set leaf_means {}
 dict for {iterm pin} $::clock_pins {
-  dict set leaf_nets [$iterm getNet] 1
+  dict set leaf_means [$iterm getNet] 1
 }
-foreach net [dict keys $leaf_nets] {
-  set output [$net getFirstOutput]
-  if {$output eq "NULL" || [[$output getInst] getMaster] ne $buffer_master} {
-    continue
-  }
-  set mean [mean_arrival [net_sinks $net]]
-  if {$mean ne "" && $mean < $overall - 25.0} {
-    lappend early [list [$output getInst] $mean [net_sinks $net]]
-  }
+set leaf_means [lmap net [dict keys $leaf_means] {
+  list [$net getName] [clock_mean [net_sinks $net] clk] [llength [net_sinks $net]]
+}]
+set leaf_means [lsort -real -index 1 [lsearch -all -inline -not -index 1 $leaf_means {}]]
+foreach leaf [concat [lrange $leaf_means 0 2] [lrange $leaf_means end-2 end]] {
+  puts [format "clock: leaf %s, mean %.1f ps, %d sinks" {*}$leaf]
 }
-set early [lsort -real -index 1 $early]
-set buffers 0
-set step ""
-foreach leaf $early {
-  lassign $leaf driver mean sinks
-  if {$step eq ""} {
-    set count 1
-  } else {
-    set count [expr {min(3, int(floor(($overall - 15.0 - $mean) / $step)))}]
-  }
-  lassign [$driver getLocation] x y
-  set input [$driver findITerm A]
-  for {set added 0} {$added < $count} {incr added} {
-    set inst [add_clock_buffer clkbuf_early_$buffers [list $input] [$input getNet] $x $y]
-    set input [$inst findITerm A]
-    incr buffers
-  }
-  if {$step eq ""} {
-    refresh_timing
-    set step [expr {max(5.0, [mean_arrival $sinks] - $mean)}]
-    puts [format "clock: one delay buffer adds %.1f ps" $step]
-  }
-}
-refresh_timing
-puts [format "clock: %d early leaves delayed by %d buffers, mean clk arrival %.1f ps at SS" \
-  [llength $early] $buffers [mean_arrival $all_sinks]]

@@ -23,6 +23,75 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $swapped clock gates swapped for $::env(CLOCK_GATE_CELL)"
 
+# Split the wide clock gates
+# A gate whose registers spread over more than CLOCK_GATE_SPAN um gets a copy for each part of
+# them, with the same clock and enables, so that each copy drives a compact subtree. The builder's
+# slot gates each clocked 43 registers over about 90 by 50 um, and their three-level subtrees
+# came up to 60 ps apart within one gate and up to 60 ps after the rest of the core.
+set gate_span [expr {$::env(CLOCK_GATE_SPAN) * [$block getDbUnitsPerMicron]}]
+proc gate_groups {loads span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span || [llength $loads] < 16} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  return [concat [gate_groups [lrange $loads 0 $half-1] $span] [gate_groups [lrange $loads $half end] $span]]
+}
+set copies 0
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_cfg_gate* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set groups [gate_groups $loads $gate_span]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  incr split
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+puts "clock: $split clock gates wider than $::env(CLOCK_GATE_SPAN) um split, $copies copies added"
+
 # Place each clock gate among its registers
 # The gate then drives a short local tree, and its enable path is the one that stretches.
 set moved 0

@@ -4,6 +4,31 @@ set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set chain_count 8
 
+# A hop to another leaf costs this many um more than its length when the chains are ordered
+set leaf_penalty [expr {[info exists ::env(SCAN_LEAF_PENALTY)] ? $::env(SCAN_LEAF_PENALTY) : 4.0}]
+
+# A hop to another leaf whose clock comes less than scan_leaf_drop ps earlier at FF costs
+# leaf_climb um more again
+set leaf_climb [expr {[info exists ::env(SCAN_LEAF_CLIMB)] ? $::env(SCAN_LEAF_CLIMB) : 10.0}]
+set ::scan_leaf_drop 5.0
+
+# Clock arrival at FF of a flop, in ps, or 0 without a timed clock
+proc scan_order_arrival {inst} {
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {$pin eq ""} {
+    return 0.0
+  }
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  foreach {clock corners} $arrival {
+    foreach corner {fast slow} {
+      if {[dict exists $corners $corner]} {
+        return [expr {[dict get $corners $corner] * 1e12}]
+      }
+    }
+  }
+  return 0.0
+}
+
 # Centre of an instance in database units
 proc scan_order_centre {inst} {
   set box [$inst getBBox]
@@ -255,6 +280,106 @@ proc scan_order_path {points start end last} {
   return [lmap point [lrange $route 1 end-1] { lindex $point 2 }]
 }
 
+# Short open path through flops that keeps to their leaves
+# Each point is {x y leaf payload arrival}, with the flop's clock arrival at FF in ps. A hop
+# between two leaves costs penalty more than its length, and climb more again where the next
+# flop's clock comes less than scan_leaf_drop ps before the last one's, because such a hop keeps
+# too little hold slack and takes a hold cell. The path starts by nearest neighbour from start,
+# keeps last (a payload, or none) for the end, and is then shortened by 2-opt over segments of up
+# to 60 points.
+proc scan_order_bad {a b} {
+  expr {[lindex $a 2] ne [lindex $b 2] && [lindex $a 2] ne "" && [lindex $b 2] ne "" \
+    && [lindex $b 4] > [lindex $a 4] - $::scan_leaf_drop}
+}
+
+proc scan_order_cost {a b penalty climb} {
+  lassign $a ax ay aleaf
+  lassign $b bx by bleaf
+  set cost [expr {abs($ax - $bx) + abs($ay - $by)}]
+  if {$aleaf ne $bleaf && $aleaf ne "" && $bleaf ne ""} {
+    set cost [expr {$cost + $penalty + ([lindex $b 4] > [lindex $a 4] - $::scan_leaf_drop ? $climb : 0)}]
+  }
+  return $cost
+}
+
+# Running sums of the climbs along a route, forwards and backwards
+proc scan_order_climbs {route} {
+  set forward {0}
+  set backward {0}
+  foreach a [lrange $route 0 end-1] b [lrange $route 1 end] {
+    lappend forward [expr {[lindex $forward end] + [scan_order_bad $a $b]}]
+    lappend backward [expr {[lindex $backward end] + [scan_order_bad $b $a]}]
+  }
+  return [list $forward $backward]
+}
+
+proc scan_order_leaf_path {points start end last penalty climb} {
+  if {[llength $points] < 2} {
+    return [lmap point $points { lindex $point 3 }]
+  }
+  set final {}
+  if {$last ne ""} {
+    set final [lsearch -exact -inline -index 3 $points $last]
+    set points [lsearch -exact -all -inline -not -index 3 $points $last]
+  }
+  set current [list {*}$start "" start 0.0]
+  set route [list $current]
+  set rest $points
+  while {[llength $rest]} {
+    set best -1
+    set index 0
+    foreach point $rest {
+      set cost [scan_order_cost $current $point $penalty $climb]
+      if {$best < 0 || $cost < $best} {
+        set best $cost
+        set chosen $index
+      }
+      incr index
+    }
+    set current [lindex $rest $chosen]
+    set rest [lreplace $rest $chosen $chosen]
+    lappend route $current
+  }
+  if {[llength $final]} {
+    lappend route $final
+  }
+  lappend route [list {*}$end "" end 0.0]
+
+  # Reverse segments while that lowers the cost
+  # A reversed segment turns its inner hops round, so the climbs inside it are counted again
+  # from running sums of the climbs in each direction.
+  set count [llength $route]
+  set limit_end [expr {[llength $final] ? $count - 3 : $count - 2}]
+  for {set pass 0} {$pass < 10} {incr pass} {
+    lassign [scan_order_climbs $route] forward backward
+    set improved 0
+    for {set i 0} {$i < $count - 3} {incr i} {
+      set a [lindex $route $i]
+      set b [lindex $route $i+1]
+      set ab [scan_order_cost $a $b $penalty $climb]
+      set limit [expr {min($limit_end, $i + 60)}]
+      for {set j [expr {$i + 2}]} {$j < $limit} {incr j} {
+        set c [lindex $route $j]
+        set d [lindex $route $j+1]
+        set inner [expr {$climb * (([lindex $backward $j] - [lindex $backward $i+1]) - ([lindex $forward $j] - [lindex $forward $i+1]))}]
+        set gain [expr {$ab + [scan_order_cost $c $d $penalty $climb] - [scan_order_cost $a $c $penalty $climb] \
+          - [scan_order_cost $b $d $penalty $climb] - $inner}]
+        if {$gain > 0} {
+          set route [lreplace $route $i+1 $j {*}[lreverse [lrange $route $i+1 $j]]]
+          lassign [scan_order_climbs $route] forward backward
+          set improved 1
+          set b [lindex $route $i+1]
+          set ab [scan_order_cost $a $b $penalty $climb]
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return [lmap point [lrange $route 1 end-1] { lindex $point 3 }]
+}
+
 # Hop figures of every chain
 proc scan_order_report {chains label micron} {
   set totals {0 0 0 0}
@@ -314,16 +439,159 @@ puts "scan_order: $scan_flops scan flops on $chain_count chains"
 # Report the stitched order
 scan_order_report $chains before $micron
 
+# Give each chain a region
+# The core flops are grouped by the leaf net on their CLK pin. The groups are sorted by the angle
+# of their centre seen from the scan ports, as the stitching cut its wedges, and cut into one run
+# a chain, with each chain's own count of core flops, so that every leaf but the few cut at a
+# region's edge stays in one chain. The chain that holds the cfg_clk segment takes the run that
+# points towards that segment. Its segment keeps its flops and its two lockup latches, and goes
+# between the two groups of its run where it adds the least wire.
+set port_x 0.0
+set port_y 0.0
+foreach elements $chains {
+  foreach inst [list [lindex $elements 0] [lindex $elements end]] {
+    lassign [scan_order_centre $inst] x y
+    set port_x [expr {$port_x + $x / (2.0 * $chain_count)}]
+    set port_y [expr {$port_y + $y / (2.0 * $chain_count)}]
+  }
+}
+proc scan_order_angle {point} {
+  return [expr {atan2([lindex $point 1] - $::scan_port_y, [lindex $point 0] - $::scan_port_x)}]
+}
+set ::scan_port_x $port_x
+set ::scan_port_y $port_y
+
+set cfg_chain -1
+set segment {}
+set core_counts {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set elements [lindex $chains $chain]
+  set entry [lsearch -exact [lmap inst $elements { $inst getName }] scan_lockup_entry]
+  set flops [expr {[llength $elements] - 2}]
+  if {$entry >= 0} {
+    set exit [lsearch -exact [lmap inst $elements { $inst getName }] scan_lockup_exit]
+    set cfg_chain $chain
+    set segment [lrange $elements $entry $exit]
+    set flops [expr {$flops - [llength $segment]}]
+  }
+  lappend core_counts $flops
+}
+set segment_flops [lrange $segment 1 end-1]
+
+# Group the core flops by leaf and sort the groups by angle
+set leaf_groups [dict create]
+foreach elements $chains {
+  foreach inst [lrange $elements 1 end-1] {
+    if {[lsearch -exact $segment $inst] >= 0} {
+      continue
+    }
+    dict lappend leaf_groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+}
+set group_points {}
+dict for {clock_name members} $leaf_groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    lassign [scan_order_centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  lappend group_points [list [scan_order_angle $centre] $clock_name]
+}
+set group_points [lsort -real -index 0 $group_points]
+set core_flops {}
+foreach point $group_points {
+  set members [dict get $leaf_groups [lindex $point 1]]
+  set members [lmap inst $members { list [scan_order_angle [scan_order_centre $inst]] $inst }]
+  lappend core_flops {*}[lmap member [lsort -real -index 0 $members] { lindex $member 1 }]
+}
+
+# Place the cfg_clk chain's run where its segment lies
+set chain_order [lsearch -all -inline -not -exact [lsort -integer [lsearch -all $core_counts *]] $cfg_chain]
+if {$cfg_chain >= 0} {
+  set sum 0.0
+  foreach inst $segment_flops {
+    set sum [expr {$sum + [scan_order_angle [scan_order_centre $inst]]}]
+  }
+  set segment_angle [expr {$sum / [llength $segment_flops]}]
+  set position [llength [lsearch -all -inline -not [lmap point $group_points { expr {[lindex $point 0] < $segment_angle} }] 0]]
+  set position [expr {min($chain_count - 1, $position * $chain_count / max(1, [llength $group_points]))}]
+  set chain_order [linsert $chain_order $position $cfg_chain]
+}
+
+# Cut the sorted flops into runs
+set region_chains [lrepeat $chain_count {}]
+set start 0
+foreach chain $chain_order {
+  set count [lindex $core_counts $chain]
+  lset region_chains $chain [lrange $core_flops $start [expr {$start + $count - 1}]]
+  incr start $count
+}
+
+# Put the cfg_clk segment where it adds the least wire
+# The groups of the run follow a short path from the ports and back, and the segment goes
+# between two groups, never at either end, so that every scan port meets a core register.
+if {$cfg_chain >= 0} {
+  set run [lindex $region_chains $cfg_chain]
+  set groups [dict create]
+  foreach inst $run {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set points {}
+  dict for {clock_name members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [scan_order_centre $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lappend points [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $clock_name]
+  }
+  set path [scan_order_path $points [list $port_x $port_y] [list $port_x $port_y] ""]
+  lassign [scan_order_centre [lindex $segment 0]] entry_x entry_y
+  lassign [scan_order_centre [lindex $segment end]] exit_x exit_y
+  set best -1
+  set cut 1
+  for {set index 0} {$index < [llength $path] - 1} {incr index} {
+    lassign [lsearch -exact -inline -index 2 $points [lindex $path $index]] ax ay
+    lassign [lsearch -exact -inline -index 2 $points [lindex $path $index+1]] bx by
+    set cost [expr {abs($ax - $entry_x) + abs($ay - $entry_y) + abs($exit_x - $bx) + abs($exit_y - $by) \
+      - abs($ax - $bx) - abs($ay - $by)}]
+    if {$best < 0 || $cost < $best} {
+      set best $cost
+      set cut [expr {$index + 1}]
+    }
+  }
+  set before {}
+  set after {}
+  foreach clock_name [lrange $path 0 $cut-1] {
+    lappend before {*}[dict get $groups $clock_name]
+  }
+  foreach clock_name [lrange $path $cut end] {
+    lappend after {*}[dict get $groups $clock_name]
+  }
+  lset region_chains $cfg_chain [concat $before $segment $after]
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set elements [lindex $chains $chain]
+  lset region_chains $chain [concat [list [lindex $elements 0]] [lindex $region_chains $chain] [list [lindex $elements end]]]
+}
+puts [format "scan_order: regions cut by angle from the ports at (%.1f, %.1f) um, cfg_clk segment in chain %d" \
+  [expr {$port_x / $micron}] [expr {$port_y / $micron}] $cfg_chain]
+
 # Order each chain
 # A chain is cut at its lockup latches into sections, and every section keeps its flops. Within
 # a section the flops are grouped by the leaf net on their CLK pin, the groups follow a short
-# path through their leaf drivers from the element before the section to the one after it, and
-# the flops of a group follow a short path from the previous flop towards the next group. A
-# section that ends on a lockup latch ends on the latch's own leaf where it can, because the
+# path through the middle of their flops from the element before the section to the one after
+# it, and the flops of a group follow a short path from the previous flop towards the next group.
+# A section that ends on a lockup latch ends on the latch's own leaf where it can, because the
 # latch takes the clock of the flop ahead of it.
 set orders {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set elements [lindex $chains $chain]
+  set elements [lindex $region_chains $chain]
   set sections {}
   set section {}
   set bounds [list [lindex $elements 0]]
@@ -350,47 +618,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   set order [list [lindex $bounds 0]]
   foreach section $sections before [lrange $bounds 0 end-1] after [lrange $bounds 1 end] {
-    set groups [dict create]
+    set points {}
     foreach inst $section {
       set clock [[$inst findITerm CLK] getNet]
       if {$clock eq "NULL"} {
         error "scan_order: CLK of [$inst getName] is open"
       }
-      dict lappend groups [$clock getName] $inst
+      lappend points [list {*}[scan_order_centre $inst] [$clock getName] $inst [scan_order_arrival $inst]]
     }
 
-    # Order the leaf groups by their drivers
-    set points {}
-    dict for {clock_name members} $groups {
-      set driver [[$block findNet $clock_name] getFirstOutput]
-      if {$driver eq "NULL"} {
-        error "scan_order: leaf net $clock_name has no driver"
-      }
-      lassign [scan_order_centre [$driver getInst]] x y
-      lappend points [list $x $y $clock_name]
-    }
+    # End a section on its lockup latch's leaf, next to the latch
     set last ""
     if {[string match scan_lockup_* [$after getName]]} {
       set latch_clock [[$after findITerm CLK] getNet]
-      if {$latch_clock ne "NULL" && [dict exists $groups [$latch_clock getName]]} {
-        set last [$latch_clock getName]
+      lassign [scan_order_centre $after] latch_x latch_y
+      set best -1
+      foreach point $points {
+        lassign $point x y clock_name inst
+        set distance [expr {abs($x - $latch_x) + abs($y - $latch_y)}]
+        if {$latch_clock ne "NULL" && $clock_name eq [$latch_clock getName] && ($best < 0 || $distance < $best)} {
+          set best $distance
+          set last $inst
+        }
       }
     }
-    set end [scan_order_centre $after]
-    set group_order [scan_order_path $points [scan_order_centre $before] $end $last]
-
-    # Order the flops of each group
-    set previous [scan_order_centre $before]
-    foreach clock_name $group_order next_name [lrange $group_order 1 end] {
-      set target $end
-      if {$next_name ne ""} {
-        set target [lrange [lsearch -exact -inline -index 2 $points $next_name] 0 1]
-      }
-      set flop_points [lmap inst [dict get $groups $clock_name] { list {*}[scan_order_centre $inst] $inst }]
-      set flops [scan_order_path $flop_points $previous $target ""]
-      lappend order {*}$flops
-      set previous [scan_order_centre [lindex $flops end]]
-    }
+    lappend order {*}[scan_order_leaf_path $points [scan_order_centre $before] [scan_order_centre $after] $last \
+      [expr {round($leaf_penalty * $micron)}] [expr {round($leaf_climb * $micron)}]]
     lappend order $after
   }
   if {[llength $order] != [llength $elements]} {
@@ -481,6 +734,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 scan_order_report $chains after $micron
+
+# Count the hops to another leaf that climb
+set climbs 0
+set changes 0
+foreach elements $chains {
+  set previous ""
+  foreach inst $elements {
+    if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+      set previous ""
+      continue
+    }
+    set point [list 0 0 [[[$inst findITerm CLK] getNet] getName] $inst [scan_order_arrival $inst]]
+    if {$previous ne "" && [lindex $previous 2] ne [lindex $point 2]} {
+      incr changes
+      incr climbs [scan_order_bad $previous $point]
+    }
+    set previous $point
+  }
+}
+puts [format "scan_order: %d flop hops change leaf, %d of them to a clock less than %.0f ps earlier at FF" \
+  $changes $climbs $::scan_leaf_drop]
 
 # Write the chain list
 set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]

@@ -70,10 +70,10 @@ doc/images/tme_routed.png: $(BUILD)/flow/reports/asap7/tme/eco/6_final.png
 FINAL_DIR     := $(BUILD)/flow/results/asap7/tme/eco
 VIEWS_JOBS    := 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-run signoff-four-state signoff-scan-shift signoff-targets check-views check-views-case \
+SIGNOFF_STEPS := signoff-run signoff-four-state signoff-scan-shift signoff-targets signoff-hold-cells check-views check-views-case \
   layout-bad-inputs
 
-.PHONY: signoff signoff-run signoff-four-state signoff-scan-shift signoff-targets
+.PHONY: signoff signoff-run signoff-four-state signoff-scan-shift signoff-targets signoff-hold-cells
 
 signoff-run: eco views
 	signoff run signoff/tme.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tme
@@ -87,6 +87,10 @@ signoff-scan-shift: eco
 signoff-targets: eco
 	$(MAKE) --no-print-directory check-targets CHECKS_RESULTS=$(FINAL_DIR) CHECKS_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb \
 	  CHECKS_PLACED=$(FLOW_RESULTS)/3_place.odb
+
+# Hold cells of the final block by cause, timed at FF with its SPEF
+signoff-hold-cells: eco
+	$(MAKE) --no-print-directory check-hold-cells CHECKS_DB=$(FINAL_DIR)/6_final.odb CHECKS_SPEF=$(FINAL_DIR)/6_final.spef
 
 # Run every step, then fail if any failed: label, steps
 signoff_steps = passed=0; failed=0; \

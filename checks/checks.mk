@@ -22,7 +22,7 @@ FOUR_STATE_NETLIST ?=
 OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 2
 
 .PHONY: check-four-state check-scan-shift check-targets checks-bad-inputs layout-bad-inputs
-.PHONY: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad check-targets-skew-bad
+.PHONY: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad check-targets-skew-bad check-targets-missed-bad
 .PHONY: check-scan-stitch-bad check-targets-scan-ports-bad check-targets-latency-bad check-targets-latency-sinks-bad check-scan-order-bad
 
 # Unstitched global placement for the scan cases
@@ -63,7 +63,7 @@ check-targets:
 # Each bad input must make its check fail, for the reason named
 # The scan order case needs the clock tree, so it runs with the layout checks of make signoff
 # and not in continuous integration, which stops at placement.
-checks-bad-inputs: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad check-targets-skew-bad \
+checks-bad-inputs: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad check-targets-skew-bad check-targets-missed-bad \
   check-scan-stitch-bad check-targets-scan-ports-bad check-targets-latency-bad check-targets-latency-sinks-bad \
   check-hold-cells-bad
 	@echo "checks: every bad input failed as it must"
@@ -100,7 +100,7 @@ check-scan-shift-bad:
 # the same layout, far from 52% utilization
 check-targets-bad:
 	@mkdir -p $(CHECKS_WORK)
-	@if TARGETS_DB=$(CHECKS_CASES)/targets_bad.def TARGETS_GDS=$(CHECKS_CASES)/gds_above_m7.txt \
+	@if TARGETS_MISSED=none TARGETS_DB=$(CHECKS_CASES)/targets_bad.def TARGETS_GDS=$(CHECKS_CASES)/gds_above_m7.txt \
 	    TARGETS_FLOORPLAN=$(CHECKS_CASES)/targets_bad.def \
 	    TARGETS_PLATFORM=$(CHECKS_PLATFORM) timeout 600 $(OPENROAD_CHECK) checks/targets.tcl \
 	    > $(CHECKS_WORK)/targets_bad.log 2>&1; then \
@@ -116,7 +116,7 @@ check-targets-bad:
 # ports of the command link and scan alone
 check-targets-skew-bad:
 	@mkdir -p $(CHECKS_WORK)
-	@if TARGETS_DB=$(CHECKS_CASES)/targets_skew.def TARGETS_PLACED=$(CHECKS_CASES)/targets_skew_placed.def \
+	@if TARGETS_MISSED=none TARGETS_DB=$(CHECKS_CASES)/targets_skew.def TARGETS_PLACED=$(CHECKS_CASES)/targets_skew_placed.def \
 	    TARGETS_SDC=$(CHECKS_CASES)/latency_long.sdc TARGETS_PLATFORM=$(CHECKS_PLATFORM) \
 	    timeout 600 $(OPENROAD_CHECK) checks/targets.tcl > $(CHECKS_WORK)/targets_skew_bad.log 2>&1; then \
 	  echo "checks: targets passed the skewed layout, see $(CHECKS_WORK)/targets_skew_bad.log"; exit 1; fi
@@ -127,6 +127,22 @@ check-targets-skew-bad:
 	@grep -E '^targets: FAIL scan hop wire at most 1.5 times the stitched order: .* ratio [0-9.]+' $(CHECKS_WORK)/targets_skew_bad.log
 	@grep '^CHECK targets FAIL' $(CHECKS_WORK)/targets_skew_bad.log
 	@echo "checks: targets failed on the skewed layout, as it must"
+
+# The skewed layout again, with a list of missed targets that names one target it meets, one it
+# misses, one whose measurement fails and one that it never measures
+check-targets-missed-bad:
+	@mkdir -p $(CHECKS_WORK)
+	@if TARGETS_MISSED=$(CHECKS_CASES)/targets_missed_stale.tsv TARGETS_DB=$(CHECKS_CASES)/targets_skew.def \
+	    TARGETS_PLACED=$(CHECKS_CASES)/targets_skew_placed.def \
+	    TARGETS_SDC=$(CHECKS_CASES)/latency_long.sdc TARGETS_PLATFORM=$(CHECKS_PLATFORM) \
+	    timeout 600 $(OPENROAD_CHECK) checks/targets.tcl > $(CHECKS_WORK)/targets_missed_bad.log 2>&1; then \
+	  echo "checks: targets passed the stale list of misses, see $(CHECKS_WORK)/targets_missed_bad.log"; exit 1; fi
+	@grep -E '^targets: FAIL hold cells at most 1,500: .*\(listed as missed, but met\)' $(CHECKS_WORK)/targets_missed_bad.log
+	@grep -E '^targets: MISS clk spread at most 45 ps at SS: .*\(listed: listed and missed\)' $(CHECKS_WORK)/targets_missed_bad.log
+	@grep -E '^targets: FAIL eight scan chains, each within 10% of the mean: ' $(CHECKS_WORK)/targets_missed_bad.log
+	@grep '^targets: FAIL no such target: listed as missed, but not measured' $(CHECKS_WORK)/targets_missed_bad.log
+	@grep '^CHECK targets FAIL' $(CHECKS_WORK)/targets_missed_bad.log
+	@echo "checks: targets failed on the stale list of misses, as it must"
 
 # Cut the cfg_clk chain after its segment, so the stitching check must find the faults
 check-scan-stitch-bad: $(CHECKS_GP_DB)
@@ -147,7 +163,7 @@ check-targets-scan-ports-bad: $(CHECKS_GP_DB)
 	@if ! SCAN_CASE_DB=$(CHECKS_GP_DB) RESULTS_DIR=$(CHECKS_WORK)/scan_port_cfg_clk \
 	    timeout 600 $(OPENROAD_CHECK) $(CHECKS_CASES)/scan_port_cfg_clk.tcl > $(CHECKS_WORK)/scan_port_cfg_clk.log 2>&1; then \
 	  echo "checks: no cut database, see $(CHECKS_WORK)/scan_port_cfg_clk.log"; exit 1; fi
-	@if TARGETS_DB=$(CHECKS_WORK)/scan_port_cfg_clk/scan_port_cfg_clk.odb TARGETS_PLATFORM=$(CHECKS_PLATFORM) \
+	@if TARGETS_MISSED=none TARGETS_DB=$(CHECKS_WORK)/scan_port_cfg_clk/scan_port_cfg_clk.odb TARGETS_PLATFORM=$(CHECKS_PLATFORM) \
 	    timeout 600 $(OPENROAD_CHECK) checks/targets.tcl > $(CHECKS_WORK)/targets_scan_ports_bad.log 2>&1; then \
 	  echo "checks: targets passed the cut chain, see $(CHECKS_WORK)/targets_scan_ports_bad.log"; exit 1; fi
 	@grep -E '^targets:   scan_out\[[0-7]\] leaves from .* on cfg_clk$$' $(CHECKS_WORK)/targets_scan_ports_bad.log
@@ -158,7 +174,7 @@ check-targets-scan-ports-bad: $(CHECKS_GP_DB)
 # A chain of fourteen buffers puts both clocks above their insertion-delay limits
 check-targets-latency-bad:
 	@mkdir -p $(CHECKS_WORK)
-	@if TARGETS_DB=$(CHECKS_CASES)/latency_long.def TARGETS_SDC=$(CHECKS_CASES)/latency_long.sdc \
+	@if TARGETS_MISSED=none TARGETS_DB=$(CHECKS_CASES)/latency_long.def TARGETS_SDC=$(CHECKS_CASES)/latency_long.sdc \
 	    TARGETS_PLATFORM=$(CHECKS_PLATFORM) timeout 600 $(OPENROAD_CHECK) checks/targets.tcl \
 	    > $(CHECKS_WORK)/targets_latency_bad.log 2>&1; then \
 	  echo "checks: targets passed the long clock tree, see $(CHECKS_WORK)/targets_latency_bad.log"; exit 1; fi
@@ -173,7 +189,7 @@ check-targets-latency-bad:
 # The same tree with the cfg_clk register clocked from a data port leaves cfg_clk without a sink
 check-targets-latency-sinks-bad:
 	@mkdir -p $(CHECKS_WORK)
-	@if TARGETS_DB=$(CHECKS_CASES)/latency_unreached.def TARGETS_SDC=$(CHECKS_CASES)/latency_long.sdc \
+	@if TARGETS_MISSED=none TARGETS_DB=$(CHECKS_CASES)/latency_unreached.def TARGETS_SDC=$(CHECKS_CASES)/latency_long.sdc \
 	    TARGETS_PLATFORM=$(CHECKS_PLATFORM) timeout 600 $(OPENROAD_CHECK) checks/targets.tcl \
 	    > $(CHECKS_WORK)/targets_latency_sinks_bad.log 2>&1; then \
 	  echo "checks: targets passed the unreached register, see $(CHECKS_WORK)/targets_latency_sinks_bad.log"; exit 1; fi

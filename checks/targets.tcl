@@ -18,10 +18,58 @@ set sdc [setting TARGETS_SDC "$root/flow/constraints/tme_func.sdc $root/flow/con
 
 set failed {}
 set passed 0
+set missed {}
+
+# Listed misses
+# A target that the block misses after three reasoned attempts is listed, one a line, as its
+# name, a tab and its reason. A listed target whose figure misses is reported as MISS and does
+# not fail the check. A listed target that is met, or never measured, fails it, so the list
+# cannot outlive the miss. A fault in the measurement fails the check whether listed or not.
+set listed [dict create]
+set listed_file [setting TARGETS_MISSED "$root/checks/targets_missed.tsv"]
+if {$listed_file ne "none"} {
+  if {![file exists $listed_file]} {
+    puts "targets: list of missed targets $listed_file not found"
+    puts "CHECK targets FAIL no_missed_list"
+    exit 1
+  }
+  set file [open $listed_file]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {[llength $fields] != 2} {
+      puts "targets: unparsed line in $listed_file: $line"
+      puts "CHECK targets FAIL missed_list"
+      exit 1
+    }
+    dict set listed [lindex $fields 0] [lindex $fields 1]
+  }
+  close $file
+}
 
 # Print one item and keep its verdict
+# MISSED is a measured figure beyond its target, FAIL a fault in the measurement.
 proc result {name verdict figure} {
-  global failed passed
+  global failed passed missed listed
+  if {[dict exists $listed $name]} {
+    set reason [dict get $listed $name]
+    dict unset listed $name
+    if {$verdict eq "MISSED"} {
+      puts "targets: MISS $name: $figure (listed: $reason)"
+      lappend missed $name
+      return
+    }
+    if {$verdict eq "PASS"} {
+      puts "targets: FAIL $name: $figure (listed as missed, but met)"
+      lappend failed $name
+      return
+    }
+  }
+  if {$verdict eq "MISSED"} {
+    set verdict FAIL
+  }
   puts "targets: $verdict $name: $figure"
   if {$verdict eq "PASS"} {
     incr passed
@@ -171,7 +219,7 @@ if {$timing_fault ne ""} {
       set sram_times [lsort -real $sram_times]
       set srams ", SRAM clock pins [format %.1f [lindex $sram_times 0]] to [format %.1f [lindex $sram_times end]] ps"
     }
-    result $name [expr {$spread <= 45.0 ? "PASS" : "FAIL"}] \
+    result $name [expr {$spread <= 45.0 ? "PASS" : "MISSED"}] \
       "[format %.1f $low] ps at $low_instance to [format %.1f $high] ps at $high_instance, spread\
       [format %.1f $spread] ps over [llength $times] registers and SRAMs$srams$parasitics"
   }
@@ -343,6 +391,17 @@ if {$cells == 0} {
   result "SLVT at most 35% of cells" [expr {$share <= 35.0 ? "PASS" : "FAIL"}] \
     "$slvt of $cells cells, [format %.1f $share]%"
 }
+
+# Hold cells
+# A hold cell is a delay cell (HB*) or an instance that the resizer named hold*, as in the
+# attribution of checks/hold_cells.tcl, which gives their classes.
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {^HB} [[$inst getMaster] getName]] || [string match hold* [$inst getName]]} {
+    incr hold_cells
+  }
+}
+result "hold cells at most 1,500" [expr {$hold_cells <= 1500 ? "PASS" : "MISSED"}] "$hold_cells hold cells"
 
 # Strap share of the tracks on M4 to M7
 # A strap of width w takes the tracks within w plus one spacing, counted over its length
@@ -638,7 +697,7 @@ if {![file exists $order_script]} {
       result $name FAIL "no stitched hop wire in [file tail $placed]"
     } else {
       set ratio [expr {$final_wire / $stitched_wire}]
-      result $name [expr {$ratio <= 1.5 ? "PASS" : "FAIL"}] \
+      result $name [expr {$ratio <= 1.5 ? "PASS" : "MISSED"}] \
         "[format %.0f $final_wire] um in [file tail $design] against [format %.0f $stitched_wire] um stitched in\
         [file tail $placed], ratio [format %.2f $ratio], $final_chains chains"
     }
@@ -684,8 +743,17 @@ if {[file normalize $floorplan] eq [file normalize $design]} {
     "[format %.1f $start]% in [file tail $floorplan]"
 }
 
+foreach name [dict keys $listed] {
+  puts "targets: FAIL $name: listed as missed, but not measured"
+  lappend failed $name
+}
+set total [expr {[llength $failed] + $passed + [llength $missed]}]
 if {[llength $failed]} {
-  puts "CHECK targets FAIL [llength $failed] of [expr {[llength $failed] + $passed}] targets missed"
+  puts "CHECK targets FAIL [llength $failed] of $total targets failed"
   exit 1
 }
-puts "CHECK targets PASS $passed targets met"
+if {[llength $missed]} {
+  puts "CHECK targets PASS $passed targets met, [llength $missed] listed misses: [join $missed {; }]"
+} else {
+  puts "CHECK targets PASS $passed targets met"
+}

@@ -19,6 +19,20 @@ sdc = ["flow/constraints/tme_func.sdc", "flow/constraints/tme_func_mode.sdc"]
 name = "shift"
 sdc = ["flow/constraints/tme_shift.sdc"]
 
+# release 1.2 against the figures of releases 1.1 and 1.0: less power at TT on the workload and
+# fewer placed cells than 1.1 (57.241 mW, 57,760 cells), setup at func SS no lower than 1.0 (+46.8 ps)
+[[goal]]
+figure = "power_mw"
+max = 57.24
+
+[[goal]]
+figure = "placed_cells"
+max = 57759
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0468
+
 # SRAMs from the kit, simulated by the project's models
 [[macro]]
 name = "fakeram_256x128"

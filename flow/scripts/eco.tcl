@@ -4,42 +4,55 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] checks.tcl]
 source_env_var_if_exists PLATFORM_TCL
 set_thread_count $::env(NUM_CORES)
+set start [clock seconds]
+
+proc report_session {name} {
+  puts [format "eco: %s session %.1f min" $name [expr {([clock seconds] - $::start) / 60.0}]]
+}
 
 # Apply the Vt swaps to the routed database
-# The swaps are found on the extracted block, which has lost the router's patch wires, so a
-# second session applies them to the database that was written before extraction.
+# The swaps are found on an extracted copy of the routed block, which has lost the router's
+# patch wires, so this session applies them to the routed database itself.
 if {[info exists ::env(ECO_SWAPS)]} {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db $::env(RESULTS_DIR)/6_1_eco_routed.odb
+  read_db $::env(ECO_ROUTED)
   source $::env(ECO_SWAPS)
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  file delete $::env(RESULTS_DIR)/6_1_eco_routed.odb
   puts "eco: swaps of $::env(ECO_SWAPS) applied, wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+  report_session swaps
   exit
 }
 
-# Load both corners and the routed block
+# Load both corners and the block
+# The repair starts from the base block. With ECO_ROUTED set, the session times the routed ECO.
+set routed [info exists ::env(ECO_ROUTED)]
+set design [expr {$routed ? $::env(ECO_ROUTED) : "$::env(ECO_BASE)/6_final.odb"}]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_BASE)/6_final.odb
+read_db $design
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 # The hold buffers of the kit's HB cells are barred by the platform, as at the clock tree stage
 unset_dont_use [get_lib_cells [lmap cell $::env(HOLD_CELLS) {string cat */ $cell}]]
 set block [ord::get_db_block]
-puts "eco: [llength [$block getInsts]] instances read from $::env(ECO_BASE)/6_final.odb"
+puts "eco: [llength [$block getInsts]] instances read from $design"
 
-# Extract the block and annotate both corners
-# ASAP7 has one set of extraction rules, so both corners read the same SPEF. Each reads it
-# under its own name, which the flow's final report does not do.
-define_process_corner -ext_model_index 0 X
-proc annotate {name} {
+# Annotate both corners
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF, each under its own
+# name. The repair reads the base block's own SPEF and never extracts, because extraction
+# rewrites every wire of its session and drops the router's patch shapes, which the kept wires
+# need. The routed ECO is extracted in a session of its own, which writes no database.
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/eco_$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_$name.spef
-  }
+  set spef $::env(OBJECTS_DIR)/eco_routed.spef
+  write_spef $spef
+} else {
+  set spef $::env(ECO_BASE)/6_final.spef
 }
-annotate before
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+puts "eco: both corners annotated from $spef"
 
 # Read the flow SDC
 # Its scan_en is free, so the scan paths are timed at the core clock.
@@ -83,38 +96,18 @@ proc report_timing {stage} {
   report_hold $stage free
   puts [format "eco: %-6s setup WNS slow %6.1f ps  TNS %8.1f ps" $stage \
     [expr {[sta::worst_slack_scene slow max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e12}]]
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "eco: %-6s setup WNS slow %6.1f ps  TNS %8.1f ps with scan_en at 0" $stage \
+    [expr {[sta::worst_slack_scene slow max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e12}]]
+  unset_case_analysis [get_ports scan_en]
   puts [format "eco: %-6s max slew %d pins over, worst slack %.1f ps" $stage \
     [sta::max_slew_violation_count] [sta::max_slew_check_slack]]
 }
-report_timing before
 
-# Remove the fill and note every cell and net
-remove_fillers
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set pin_counts {}
-foreach net [$block getNets] {
-  dict set pin_counts [$net getName] [llength [$net getITerms]]
-}
-
-# Start the incremental global route
-source [file join [file dirname [info script]] route_layers.tcl]
-global_route -start_incremental
-
-# Repair the slew misses
-# The margin keeps pins just under the 320 ps limit from crossing it once the new wires are
-# extracted.
-repair_design -slew_margin 5 -verbose
-
-# Speed up the paths near the SS setup limit with Vt swaps
-# Routing every net again cost the SRAM write paths 21 ps of setup at SS against the repair's
-# estimate, and the same SRAM pins need hold buffers at FF. The cells of every path within
-# 40 ps of the limit therefore go to SLVT before the hold repair. A swap between the kit's Vt
-# flavours keeps the cell's outline and pins. The cells are swapped by hand, because
-# repair_timing -sequence vt_swap crashed on this block. Hold buffers, clock cells and
-# registers are left alone.
+# Swap the cells of paths near the SS setup limit to SLVT
+# A swap between the kit's Vt flavours keeps the cell's outline and pins. The cells are swapped
+# by hand, because repair_timing -sequence vt_swap crashed on this block. Hold buffers, clock
+# cells and registers are left alone.
 proc swap_vt {margin} {
   set swapped 0
   foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
@@ -137,32 +130,91 @@ proc swap_vt {margin} {
   }
   return $swapped
 }
+
+# Time the routed ECO and recover setup at SS with Vt swaps
+# The swaps go to a file, and a later session applies them to the routed database.
+# The setup goal of the release is the +46.8 ps of release 1.0 at func SS, so paths within
+# 55 ps of the limit are swapped until the worst keeps 50 ps. Sign-off's own extraction read 0 to
+# 2 ps from this session's on earlier blocks. Setup is judged with scan_en at 0, as sign-off's
+# func mode holds it: no sign-off mode times a path from scan_en, since shift mode holds it at 1.
+if {$routed} {
+  report_timing after
+  set swaps {}
+  set_case_analysis 0 [get_ports scan_en]
+  for {set round 1} {$round <= 3 && [sta::worst_slack_scene slow max] < 50e-12} {incr round} {
+    puts "eco: round $round, [swap_vt 55] cells of the routed block swapped to SLVT"
+    puts [format "eco: round %d setup WNS slow with scan_en at 0 %.1f ps" $round [expr {[sta::worst_slack_scene slow max] * 1e12}]]
+  }
+  set setup_wns [expr {[sta::worst_slack_scene slow max] * 1e12}]
+  unset_case_analysis [get_ports scan_en]
+  report_timing routed_swap
+  if {$setup_wns < 0} {
+    error [format "eco: setup WNS %.1f ps at SS on the routed ECO" $setup_wns]
+  }
+  if {[llength $swaps]} {
+    set file [open $::env(RESULTS_DIR)/6_1_eco_swaps.tcl w]
+    foreach {name master} $swaps {
+      puts $file [list replace_cell $name $master]
+    }
+    close $file
+    puts "eco: [expr {[llength $swaps] / 2}] swaps left for $::env(ECO_ROUTED)"
+  }
+  report_session timing
+  exit
+}
+report_timing before
+
+# Remove the fill and note every cell
+remove_fillers
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Start the incremental global route
+source [file join [file dirname [info script]] route_layers.tcl]
+global_route -start_incremental
+
+# Repair the slew misses
+# The margin keeps pins just under the 320 ps limit from crossing it once the new wires are
+# extracted.
+repair_design -slew_margin 5 -verbose
+
+# Speed up the paths near the SS setup limit
+# Routing every net again cost the SRAM write paths 21 ps of setup at SS against the repair's
+# estimate, and the same SRAM pins need hold buffers at FF. The cells of every path within
+# 40 ps of the limit therefore go to SLVT before the hold repair.
+# Setup is judged with scan_en at 0, as in the timing of the routed ECO below.
 set swaps {}
+set_case_analysis 0 [get_ports scan_en]
 for {set round 1} {$round <= 3 && [sta::worst_slack_scene slow max] < 40e-12} {incr round} {
   puts "eco: round $round, [swap_vt 40] cells swapped to SLVT"
 }
+unset_case_analysis [get_ports scan_en]
 report_timing swap
 
 # Time the changed nets from their global routes
-# The extracted parasitics stay on every net that the repair leaves alone. estimate_parasitics
-# has no flag for this source, so its command is called directly.
+# The base block's parasitics stay on every net that the repair leaves alone.
+# estimate_parasitics has no flag for this source, so its command is called directly.
 est::estimate_parasitics_cmd detailed_routing ""
 
 # Repair hold at both corners
 # The 10 ps hold margin covers the 4 to 6 ps that hold loses in the chip's flat timing and
 # the few ps that rerouting moves the neighbours' wires. The 25 ps setup margin covers the
 # 21 ps that the routed wires cost against the estimate, so setup at SS stays met.
-repair_timing -hold -hold_margin 10 -setup_margin 25 -verbose
+# A scan hop within one leaf takes SCAN_LEAF_HOLD_MARGIN, as at the clock tree stage.
+source [file join [file dirname [info script]] scan_hops.tcl]
+repair_hold_by_class 10 25
 report_timing repair
 
 # Legalize the new and resized cells only
 set locked {}
-set added 0
+set added {}
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells $name]} {
-    incr added
+    lappend added $inst
   } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
     incr resized
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
@@ -170,150 +222,33 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-puts "eco: $added cells added, $resized resized, [llength $locked] locked"
+puts "eco: [llength $added] cells added, $resized resized, [llength $locked] locked"
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Keep two free sites beside each new cell
+# New cells packed among kept wires left the router of the release 1.1 ECO with 163
+# violations around their pins.
+if {[llength $added]} {
+  set_placement_padding -instances [lmap inst $added {get_cells [$inst getName]}] -left 2 -right 2
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Destroy the wires of nets whose pins changed or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] &&
-      [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+# Mark the clock gates' subtrees as clock nets again
+# route_layers.tcl gave them the signal type for the global route, and their kept wires go on
+# as clock nets, as in the base block.
+foreach name $::clock_nets_as_signal {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setSigType CLOCK
   }
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pin_counts $name] ||
-      [dict get $pin_counts $name] != [llength [$net getITerms]])} {
-    dict set touched $name $net
-  }
-}
-proc destroy_wire {net} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    return 1
-  }
-  return 0
-}
-set destroyed 0
-dict for {name net} $touched {
-  incr destroyed [destroy_wire $net]
-}
-puts "eco: [dict size $touched] nets touched, $destroyed wires destroyed"
 
-# Destroy every other signal wire as well
-# With the untouched wires kept, the router's first pass on this block ended with 2.27 million
-# violations (shorts, rect-only and minimum area on M2 and M3) at 15 GB. Every net is therefore
-# routed again from its guides, as in the flow's own routing, and only the touched nets get new
-# guides.
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    incr destroyed [destroy_wire $net]
-  }
-}
-puts "eco: $destroyed wires destroyed in all"
-
-# Finish the incremental global route
-# The flow's global route needed extra iterations to clear its last overflow, and the
-# incremental end stopped with GRT-0116 on the ECO of commit 423a597. The few overflowed edges
-# are left to the detailed router, whose violations the stage counts and refuses below.
-global_route -end_incremental -allow_congestion -congestion_iterations 30 -verbose
-
-# Route the block
-# DRT-1231 (a pin without an access point) can stop the router on nets that the ECO did not
-# touch. The wires of those pins' nets are destroyed and the route is run again, once.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -verbose 1]
-set route_log $::env(LOG_DIR)/eco_detailed_route.log
-if {[catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
-  set file [open $route_log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read $file]]
-  close $file
-  if {![llength $pins]} {
-    error "eco: detailed route failed: $message"
-  }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: detailed route failed on $pin, which is on no net"
-    }
-    puts "eco: DRT-1231 on $pin, net [[$iterm getNet] getName] rerouted"
-    destroy_wire [$iterm getNet]
-  }
-  detailed_route {*}$route_args
-}
-
-# Fill and connect the supplies
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-check_supply_pins
-
-# Count the router violations
-set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-puts "eco: $violations detailed route violations"
-
-# Write the routed database before extraction
-# Extraction drops the router's patch wires, which the minimum-area rule needs.
-write_db $::env(RESULTS_DIR)/6_1_eco_routed.odb
-
-# Time the routed ECO
-annotate after
-report_timing after
-
-# Recover setup at SS on the routed block with Vt swaps
-set swaps {}
-for {set round 1} {$round <= 3 && [sta::worst_slack_scene slow max] < 0} {incr round} {
-  puts "eco: round $round, [swap_vt 0] cells of the routed block swapped to SLVT"
-  report_timing routed_swap
-}
-set setup_wns [expr {[sta::worst_slack_scene slow max] * 1e12}]
-
-# Keep the ECO database
-# A database that fails a check is kept under another name, so that make does not take it as
-# the result.
-set faults {}
-if {$violations} {
-  lappend faults "$violations router violations"
-}
-if {$setup_wns < 0} {
-  lappend faults [format "setup WNS %.1f ps at SS" $setup_wns]
-}
-if {![design_is_routed]} {
-  lappend faults "unrouted nets"
-}
-if {[llength $faults]} {
-  file rename -force $::env(RESULTS_DIR)/6_1_eco_routed.odb $::env(RESULTS_DIR)/6_1_eco_failed.odb
-  error "eco: [join $faults {, }]"
-}
-if {[llength $swaps]} {
-  set file [open $::env(RESULTS_DIR)/6_1_eco_swaps.tcl w]
-  foreach {name master} $swaps {
-    puts $file [list replace_cell $name $master]
-  }
-  close $file
-  puts "eco: [expr {[llength $swaps] / 2}] swaps left for $::env(RESULTS_DIR)/6_1_eco_routed.odb"
-} else {
-  file rename -force $::env(RESULTS_DIR)/6_1_eco_routed.odb $::env(RESULTS_DIR)/6_1_fill.odb
-}
-
-# Keep the routed block's SDC
-# The session's constraints hold the extra AXI input delay, which is not part of the functional
-# SDC that the views are written with.
-file copy -force $::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "eco: routed ECO kept in $::env(RESULTS_DIR)"
+# Keep the repaired block for the incremental route
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+puts "eco: repaired block written to $::env(RESULTS_DIR)/6_0_eco_placed.odb"
+report_session repair

@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-foreach {name value} [list eco_route_nets {} eco_route_restore 1 eco_route_repair 1 eco_route_args {} \
+foreach {name value} [list eco_route_nets {} eco_route_restore 1 eco_route_repair 1 eco_route_args {} eco_route_access_file {} eco_route_neighbour 0 \
                         eco_route_report [file join [pwd] eco_route_drc.rpt]] {
   if {![info exists ::$name]} {
     set ::$name $value
@@ -23,11 +23,14 @@ puts "eco_route: starting database $::eco_route_base read"
 # Describe a net by its pins
 # Each pin carries its cell's master, location and orientation, so a net whose cell moved,
 # flipped or changed master counts as changed.
+# The kit's Vt flavours of a cell share its outline and pin shapes, so a swap between them
+# leaves the cell's wires as they are, and the master counts without its flavour.
 proc eco_route_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {_ASAP7_75t} master
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $master \
       {*}[$inst getLocation] [$inst getOrient]]
   }
   foreach bterm [$net getBTerms] {
@@ -67,6 +70,75 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_route: [dict size $changed] nets changed, [dict size $kept] nets kept"
+
+# Route the nets of the cells beside a new or moved cell again
+# With the kept wires in place, the router's pin access around a new cell found no access point
+# on a kept pin beside it (DRT-1231), once ten and once twenty minutes into a route of this ECO.
+# Every signal net of a cell whose outline comes within eco_route_neighbour um of a new or moved
+# cell's outline is therefore routed again from the start. Clock nets keep their wires.
+if {$::eco_route_neighbour > 0} {
+  set bin [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+  set reach [expr {round($::eco_route_neighbour * [$block getDbUnitsPerMicron])}]
+  set boxes [dict create]
+  set new_cells 0
+  foreach inst [$block getInsts] {
+    set base_inst [$base_block findInst [$inst getName]]
+    if {$base_inst ne "NULL" && [$inst getLocation] eq [$base_inst getLocation] && [$inst getOrient] eq [$base_inst getOrient]} {
+      continue
+    }
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    incr new_cells
+    set box [$inst getBBox]
+    for {set bx [expr {([$box xMin] - $reach) / $bin}]} {$bx <= ([$box xMax] + $reach) / $bin} {incr bx} {
+      for {set by [expr {([$box yMin] - $reach) / $bin}]} {$by <= ([$box yMax] + $reach) / $bin} {incr by} {
+        dict lappend boxes "$bx $by" [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+    }
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    foreach key [list "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" "[expr {[$box xMax] / $bin}] [expr {[$box yMax] / $bin}]"] {
+      if {![dict exists $boxes $key]} {
+        continue
+      }
+      foreach area [dict get $boxes $key] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set name [$net getName]
+      if {[dict exists $kept $name]} {
+        dict unset kept $name
+        dict set changed $name $net
+        incr neighbours
+      }
+    }
+  }
+  puts "eco_route: $neighbours kept nets of the cells within $::eco_route_neighbour um of $new_cells new or moved cells routed again"
+}
 
 # Copy back kept wires that differ from the starting database
 # Extraction rewrites every wire of the session in tree order and drops the router's patch
@@ -155,6 +227,16 @@ proc eco_route_detailed {} {
     close $file
     if {![llength $pins] || $attempt > 3} {
       error "eco_route: detailed route failed: $message"
+    }
+    # With an access file named, the pins go to it and the session stops, so that the next
+    # session routes their nets from the start without this route's markers.
+    if {$::eco_route_access_file ne ""} {
+      set file [open $::eco_route_access_file a]
+      foreach {line pin} $pins {
+        puts $file $pin
+      }
+      close $file
+      error "eco_route: DRT-1231 on [expr {[llength $pins] / 2}] kept pins, listed in $::eco_route_access_file for the next session"
     }
     foreach {line pin} $pins {
       set net [[$::block findITerm $pin] getNet]

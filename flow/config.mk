@@ -37,6 +37,10 @@ export SYNTH_HIERARCHICAL = 0
 # The outline file holds DIE_AREA and CORE_AREA, derived from the synthesized area by outline.tcl.
 -include $(WORK_HOME)/outline.mk
 export CORE_UTILIZATION_TARGET = 0.52
+# The outline of release 1.0, which every later release keeps with its pins: 522 rows make a
+# 284.04 x 140.94 um core in a 286.20 x 143.10 um die. Without it, the 1.1 logic folded into the
+# RTL sized the die at 286.74 x 143.37 um.
+export OUTLINE_ROWS = 522
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan.tcl
 export MACRO_ROWS_HALO_X   = 2.16

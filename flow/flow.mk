@@ -43,7 +43,7 @@ FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/scripts/,outline.tcl 
 PLACE_INPUTS     = $(FLOW_CONFIG) $(addprefix $(ROOT)/flow/scripts/,checks.tcl connect.tcl place_report.tcl) \
                    $(SCAN_STITCH) $(SCAN_CHAINS)
 CTS_INPUTS       = $(FLOW_CONFIG) $(FLOW_LAYOUT) $(addprefix $(ROOT)/flow/scripts/,clock_prep.tcl clock_finish.tcl \
-                   clock_nets.tcl clock_balance.tcl scan_order.tcl checks.tcl)
+                   clock_nets.tcl clock_balance.tcl scan_order.tcl scan_hops.tcl checks.tcl)
 ROUTE_INPUTS     = $(FLOW_CONFIG) $(FLOW_LAYOUT) $(addprefix $(ROOT)/flow/scripts/,route_layers.tcl clock_nets.tcl antennas.tcl)
 FINISH_INPUTS    = $(FLOW_CONFIG) $(FLOW_LAYOUT) $(ROOT)/flow/scripts/gds_layers.py
 FLOW_SETTINGS    = $(FLOW_PLATFORM) $(FLOW_CORES) $(FLOW_DONT_USE) $(VERILOG_FILES) $(SDC_FILE) $(VERILOG_TOP_PARAMS)

@@ -387,6 +387,26 @@ proc subtree_sinks {root} {
   return $sinks
 }
 
+# Put a chain of delay buffers ahead of a clock input, at its cell's place
+proc add_delay_buffers {input count} {
+  set block [ord::get_db_block]
+  lassign [[$input getInst] getLocation] x y
+  set source [$input getNet]
+  for {set added 0} {$added < $count} {incr added} {
+    set buffer [odb::dbInst_create $block $::delay_master clkdelay_$::delay_count]
+    set net [odb::dbNet_create $block clkdelay_${::delay_count}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set source $net
+    incr ::delay_count
+  }
+  $input disconnect
+  $input connect $source
+}
+
 # Move a clock input to the net whose arrival brings its sinks nearest the target
 # The input is first compared with each net above it through buffers alone. An input that is
 # still early gets delay buffers, as many as fit in its lead less half a buffer.
@@ -445,22 +465,7 @@ proc retarget {input sinks clock target tolerance {earlier 1} {reach ""}} {
     if {$count < 1} {
       return none
     }
-    set inst [$input getInst]
-    lassign [$inst getLocation] x y
-    set source [$input getNet]
-    for {set added 0} {$added < $count} {incr added} {
-      set buffer [odb::dbInst_create [ord::get_db_block] $::delay_master clkdelay_$::delay_count]
-      set net [odb::dbNet_create [ord::get_db_block] clkdelay_${::delay_count}_net]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-      $buffer setPlacementStatus PLACED
-      set source $net
-      incr ::delay_count
-    }
-    $input disconnect
-    $input connect $source
+    add_delay_buffers $input $count
     return later
   }
   return none
@@ -472,10 +477,11 @@ set ::delay_step 15.0
 # A net farther than this adds wire delay that the prediction leaves out
 set ::retarget_reach 60.0
 
-# Each net takes at most four moved inputs a round and 16 loads in all, so that no buffer is
-# loaded far past its tree's fanout
+# Each net takes at most eight moved inputs a round and 17 pins in all, so that no buffer is
+# loaded far past its tree's fanout. At four, the builder's slot-entry gates found their nets
+# full and stayed up to 30 ps late (variant G of the run record of the first full build).
 set ::retarget_loads [dict create]
-set ::retarget_limit 4
+set ::retarget_limit 8
 
 # Remove the buffers left without a load
 proc remove_unloaded {} {
@@ -520,9 +526,10 @@ puts [format "clock: clk at SS %.1f to %.1f ps, median %.1f ps before balancing"
 # Each buffer and clock gate of the clk tree is a node with the registers and SRAMs below it. The
 # nodes are taken level by level from the port. A node whose sinks come late on average moves its
 # input to a net above it, and one whose sinks come early gets delay buffers ahead of it, in both
-# cases only as far as keeps its own earliest and latest sink inside the window around the
-# target. A move high in the tree shifts a whole branch at once, so the nodes below only correct
-# what is left.
+# cases only as far as keeps its own latest sink inside the window around the target, and its
+# earliest no more than 20 ps before it: a level of the tree is 25 to 30 ps, so a late gate moved
+# up one level lands up to 15 ps early. A move high in the tree shifts a whole branch at once, so
+# the nodes below only correct what is left.
 set window 12.0
 proc node_output {inst} {
   foreach pin {Y GCLK} {
@@ -661,7 +668,7 @@ foreach level $levels {
         set net [$upstream getNet]
         set shift [expr {$here - $arrival}]
         set added [expr {[dict exists $::retarget_loads $net] ? [dict get $::retarget_loads $net] : 0}]
-        if {$added >= $::retarget_limit || [llength [$net getITerms]] > 17 || $earliest - $shift < $target - $window} {
+        if {$added >= $::retarget_limit || [llength [$net getITerms]] > 17 || $earliest - $shift < $target - 20.0} {
           continue
         }
         if {abs($mean - $shift - $target) < abs($best_mean - $target)} {
@@ -685,21 +692,7 @@ foreach level $levels {
       if {$count < 1} {
         continue
       }
-      lassign [$inst getLocation] x y
-      set source [$input getNet]
-      for {set added 0} {$added < $count} {incr added} {
-        set buffer [odb::dbInst_create $block $::delay_master clkdelay_$::delay_count]
-        set net [odb::dbNet_create $block clkdelay_${::delay_count}_net]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-        $buffer setPlacementStatus PLACED
-        set source $net
-        incr ::delay_count
-      }
-      $input disconnect
-      $input connect $source
+      add_delay_buffers $input $count
       incr delayed
     }
   }

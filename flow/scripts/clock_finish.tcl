@@ -209,20 +209,8 @@ report_worst_slack -min
 # Its SI check is left out of the first repair and is the only one left below margin in the
 # second. Sign-off's hold in shift mode at FF holds it to the 10 ps uncertainty.
 unset_dont_use [get_lib_cells [lmap cell $::env(HOLD_CELLS) {string cat */ $cell}]]
-set leaf_hops {}
-foreach inst [$block getInsts] {
-  set scan_input [$inst findITerm SI]
-  if {$scan_input eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$scan_input getNet] eq "NULL"} {
-    continue
-  }
-  set driver [[$scan_input getNet] getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] findITerm SI] eq "NULL"} {
-    continue
-  }
-  if {[[[$driver getInst] findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
-    lappend leaf_hops [get_cells [$inst getName]]
-  }
-}
+source [file join [file dirname [info script]] scan_hops.tcl]
+set leaf_hops [scan_leaf_hops]
 puts "clock: [llength $leaf_hops] scan hops within one leaf take a hold margin of $::env(SCAN_LEAF_HOLD_MARGIN) ps"
 foreach cell $leaf_hops {
   set_disable_timing -from CLK -to SI $cell

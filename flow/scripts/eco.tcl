@@ -119,7 +119,7 @@ proc swap_vt {margin} {
       set inst [$pin instance]
       set name [get_full_name $inst]
       set master [get_property $inst ref_name]
-      if {[regexp {^(hold|clkbuf|delaybuf)} $name] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] ||
+      if {[regexp {^(hold|clkbuf|delaybuf|clkdelay)} $name] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] ||
           ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
         continue
       }

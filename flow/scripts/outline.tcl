@@ -46,6 +46,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
   # (2h + 2m)(h) = A, where h is the core height and the core width is 2h + 2m
   set height [expr {(-$margin + sqrt($margin * $margin + 2.0 * $core_area)) / 2.0}]
   set rows [expr {int(round($height / $row_height))}]
+  # A released outline keeps its rows whatever the synthesized area
+  if {[info exists ::env(OUTLINE_ROWS)] && $::env(OUTLINE_ROWS) ne ""} {
+    set rows $::env(OUTLINE_ROWS)
+  }
   set height [expr {$rows * $row_height}]
   set width [expr {2.0 * $height + 2.0 * $margin}]
   set taps [expr {$rows * (2 + ceil($width / 25.0)) * $tap_area}]

@@ -488,8 +488,8 @@ foreach elements $chains {
     dict lappend leaf_groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
 }
-set group_points {}
-dict for {clock_name members} $leaf_groups {
+# Centre of some flops
+proc scan_order_group_centre {members} {
   set sum_x 0.0
   set sum_y 0.0
   foreach inst $members {
@@ -497,8 +497,11 @@ dict for {clock_name members} $leaf_groups {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-  lappend group_points [list [scan_order_angle $centre] $clock_name]
+  return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+set group_points {}
+dict for {clock_name members} $leaf_groups {
+  lappend group_points [list [scan_order_angle [scan_order_group_centre $members]] $clock_name]
 }
 set group_points [lsort -real -index 0 $group_points]
 set core_flops {}
@@ -541,14 +544,7 @@ if {$cfg_chain >= 0} {
   }
   set points {}
   dict for {clock_name members} $groups {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $members {
-      lassign [scan_order_centre $inst] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    lappend points [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $clock_name]
+    lappend points [list {*}[scan_order_group_centre $members] $clock_name]
   }
   set path [scan_order_path $points [list $port_x $port_y] [list $port_x $port_y] ""]
   lassign [scan_order_centre [lindex $segment 0]] entry_x entry_y

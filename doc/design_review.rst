@@ -299,3 +299,65 @@ mode changes and against the budgets.
        the fold: bench 12 of 12, lines 100% (511 of 511), branches 98.3%
        (236 of 240), mutants 30 of 30 and 20 of 20 in control logic, the
        bars of 1.0. ``make bench``: nine runs, each BENCH PASS.
+   * - P2
+     - A target on the ``cfg_clk`` median leaves the crossing padded both
+       ways: a core register early in a 45 ps window launches into a late
+       ``cfg_clk`` register, and the mirror case hits ``cfg_clk``-to-core
+       paths that the late ``cfg_clk`` of 1.0 protected.
+     - serious
+     - ``clock_finish.tcl`` tries the divider's gate on each net from the
+       port buffer down to its own net, times each, and keeps the one nearest
+       the ``clk`` median plus ``CFG_CLK_LAG`` (10 ps); delay buffers make up
+       the rest. The lag is judged by the crossing's rows of the hold-cell
+       attribution, both directions.
+     - Run record "Clock tree, cfg_clk and scan order of release 1.2": at the
+       clock-tree stage ``clk``-to-``cfg_clk`` 57 cells (77 with the flow of
+       1.1, 75 in the 1.1 block), ``cfg_clk``-to-``clk`` 0. The routed and
+       released figures come from the release run, not yet made.
+   * - P3
+     - Moving ``cfg_clk`` towards the core median clocks the AXI port
+       registers earlier, so a partition path timed with the 1.1 models can
+       fail after the swap; the ``clk`` ports move too, and keeping the
+       outline and pins catches none of it.
+     - serious
+     - The targets check reports the mean clock arrival at the port
+       registers of each interface at SS and FF; the integration notes give
+       each change, and tell the partition to time with the 1.2 models before
+       it swaps the abstract. ``make check-abstract-pins`` holds the outline
+       and every pin's place, layer and order to release 1.1.
+     - ``make signoff-targets`` on the 1.1 block (run record "Release 1.1
+       measured as release 1.2 is measured") and on the 1.2 block;
+       ``check-abstract-pins-bad`` fails on a moved pin. The release run is
+       not yet made.
+   * - P4
+     - With chains ordered by region, a hop within one leaf keeps 13 to 20 ps
+       at FF and is padded again under the 15 ps margin: 2,200 to 2,700 cells
+       on such hops alone.
+     - serious
+     - A scan hop whose two flops share their leaf net takes
+       ``SCAN_LEAF_HOLD_MARGIN`` (5 ps) at the clock-tree stage and in the
+       ECO (``flow/scripts/scan_hops.tcl``); every other path keeps its
+       margin. The attribution reports this class apart from hops at a leaf
+       change.
+     - ``make check-hold-cells`` at the clock-tree stage: 0 cells on 9,658
+       hops within one leaf (1,920 with the flow of 1.1), with at least
+       11.0 ps of hold slack at FF in shift mode with the 10 ps uncertainty
+       and no cell. Sign-off's hold in shift mode at FF on the released block
+       is the proof that stands; the release run is not yet made.
+   * - P5
+     - Fewer hold cells raise the SLVT share without a new SLVT cell, and
+       holding setup with less useful skew adds SLVT cells.
+     - minor
+     - The targets check reports the SLVT share.
+     - ``make signoff-targets`` on the first full build of the 1.2 flow:
+       9.4% before its ECO and 10.2% (5,720 of 56,347 cells) after it, against
+       8.9% at 1.0 (run record "First full build of the release 1.2 flow").
+   * - P6
+     - The baselines were 1.0's figures, while 1.2 carries the 1.1 function,
+       and the SRAMs' 44.36 mW hide changes in the 12.88 mW that the release
+       can act on.
+     - minor
+     - Every 1.1 figure is taken on the 1.1 release database the same way as
+       on 1.2, with logic and clock power without the SRAMs beside the total.
+     - Run record "Release 1.1 measured as release 1.2 is measured"; the 1.2
+       side comes from the release run, not yet made.

@@ -443,7 +443,8 @@ Release 1.1 adds the bad-opcode interrupt as an ECO on the block of release
 1.0 (Narbonne-TME interface specification, Bad-opcode interrupt). The outline,
 the 1,534 signal pins with their layers and places, the supply pins and the
 library names of the models are those of 1.0.1, so a partition swaps the
-folder and nothing else:
+folder and nothing else. The files below are those of commit 82b34d9; the
+head, which folds the 1.1 change into its RTL, no longer carries them:
 
 .. list-table::
    :header-rows: 1
@@ -470,12 +471,65 @@ flops. In the release run (run record "Release run of 82b34d9") each pair of
 models agreed with the flat block within 1.3 ps in setup, 1.8 ps in input
 hold and 0.6 ps in output hold, in each mode and corner.
 
+Release 1.2 (in preparation)
+----------------------------
+
+Release 1.2 builds the function of release 1.1 again on the same outline and
+pins, with the hold padding removed at its causes: a clock tree balanced level
+by level, ``cfg_clk`` placed near the core's median, four SRAMs clocked early
+where their inputs have setup to spare, and scan chains ordered by region. It
+is not released yet: no release run has been made, and ``views/`` still holds
+the models of release 1.0.1. The abstract keeps the outline and every pin's
+place, layer and order of release 1.1 (``make check-abstract-pins``).
+
+The clock arrivals at the port registers move, so the port timing moves with
+them (design review row P3). The mean arrival at each interface's port
+registers, release 1.1 against the first full build of the 1.2 flow (run
+records "Release 1.1 measured as release 1.2 is measured" and "First full
+build of the release 1.2 flow"), SS / FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Release 1.1 (ps)
+     - 1.2 flow, first build (ps)
+     - Change (ps)
+   * - command link (``clk``)
+     - 273.0 / 176.8
+     - 277.3 / 181.0
+     - +4.3 / +4.2
+   * - write link (``clk``)
+     - 282.6 / 188.3
+     - 283.7 / 187.5
+     - +1.1 / -0.8
+   * - texture links (``clk``)
+     - 266.8 / 173.3
+     - 274.2 / 178.7
+     - +7.4 / +5.4
+   * - AXI4-Lite (``cfg_clk``)
+     - 348.5 / 228.3
+     - 329.5 / 212.7
+     - -19.0 / -15.6
+   * - scan ports (``clk``)
+     - 251.2 / 159.6
+     - 281.1 / 182.2
+     - +29.9 / +22.6
+
+A later arrival at a port register takes setup from the paths into it and
+gives it to output hold, and an earlier one does the reverse: the AXI4-Lite
+inputs lose about 19 ps of setup at SS and its outputs about 16 ps of hold at
+FF. These are figures of a development build; the release gives its own, with
+the models of both modes. Time the partition with the 1.2 models before
+swapping the abstract.
+
 Status
 ======
 
 The block is signed off (SIGNOFF PASS in the release runs of commits 6df9f6f
 and d1249e0, and of 82b34d9 for release 1.1). The views of ``views/`` are
-those of release 1.0.1, and those of ``views/1_1/`` those of release 1.1.
+those of release 1.0.1. Those of release 1.1 are in ``views/1_1/`` of commit
+82b34d9, whose ``make signoff-1.1`` builds them again.
 These points concern integration:
 
 * The views in ``views/`` are those that the release run built from its ECO

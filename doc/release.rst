@@ -25,7 +25,31 @@ commit with an empty build folder by one make target and then ``signoff run
      - 82b34d9
      - ``make signoff-1.1``
      - the bad-opcode interrupt as an ECO on the 1.0 layout, with its own
-       abstract and pairs of timing models in ``views/1_1/``
+       abstract and pairs of timing models in ``views/1_1/`` of that commit
+
+Release 1.2 (in preparation)
+============================
+
+Release 1.2 is to be the next tape-out database: the function of release 1.1,
+folded into ``rtl/`` (its one reason is release 1.1), built again on the same
+outline and pins with the hold padding removed at its causes. It has no
+release commit yet. What stands so far:
+
+- The fold: ``make bench`` runs the nine runs of 1.1 with ``+release=1.1``,
+  and sign-off's ``bench``, ``coverage`` and ``mutants`` hold the bars of 1.0
+  (design review row P1).
+- The causes of the 6,009 hold cells of the 1.1 block, traced one by one by
+  ``make check-hold-cells`` (run record "Hold cells of release 1.1 by cause").
+- The clock tree, ``cfg_clk`` and scan order of the flow (run record "Clock
+  tree, cfg_clk and scan order of release 1.2"): 3,635 hold cells at the
+  clock-tree stage, against 5,760 in the clock-tree database of the release
+  run of 1.1.
+- An ECO of the routed block that reroutes only the nets that it changed and
+  those of pins that the router finds without access (run record "First full
+  build of the release 1.2 flow").
+- The targets check reports the ``clk`` spread, the scan hop wire, the hold
+  cells and each interface's port arrival, and names the targets that the
+  block misses in ``checks/targets_missed.tsv``.
 
 Release 1.1
 ===========

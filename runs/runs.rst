@@ -191,3 +191,33 @@ those figures are estimates.
      - 0
      - 8,998.5 cells
      - 57,760
+   * - hold_attribution.rst (hold cells of the release 1.1 block by cause)
+     - 61acff5
+     - attribution on the 1.1 release database
+     - not run
+     - not run
+     - 6,009 hold cells in six classes
+     - not run
+     - not run
+     - not recorded
+     - 57,760
+   * - clock_scan_1_2.rst variant D (clock tree, cfg_clk and scan order of 1.2)
+     - da6091a
+     - clock tree (4 threads)
+     - -1.2 (SS, placement estimate)
+     - -1.2
+     - +31.9 (SS); 3,635 hold cells
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - dev_build_1_2.rst (first full build of the 1.2 flow, make signoff, not a release)
+     - afc7a61
+     - sign-off, SIGNOFF FAIL (rebuilt, goals, record)
+     - +63.8 (func SS)
+     - 0
+     - +9.9 (FF); 3,875 hold cells
+     - 0 at global route; incremental, 2,147 nets rerouted
+     - 0
+     - 8,964.1 cells
+     - 56,673

@@ -32,7 +32,36 @@ from a clean checkout with an empty build folder built every stage, the ECO of
 |---|---|---|---|
 | 1.0 | 6df9f6f | `make signoff` | the signed-off block, its abstract and late timing models |
 | 1.0.1 | d1249e0 | `make signoff` | the same layout, with an early timing model beside each late one |
-| 1.1 | 82b34d9 | `make signoff-1.1` | the bad-opcode interrupt as an ECO on the 1.0 layout, its abstract and timing models in `views/1_1/` |
+| 1.1 | 82b34d9 | `make signoff-1.1` | the bad-opcode interrupt as an ECO on the 1.0 layout, its abstract and timing models in `views/1_1/` of that commit |
+
+Release 1.2, the next tape-out database, is in work and has no release commit
+yet (doc/release.rst, section "Release 1.2 (in preparation)"). The head folds
+the 1.1 change into `rtl/`, and its flow removes hold padding at its causes.
+Its first full build (run record "First full build of the release 1.2 flow")
+is a development run, not a release, and its figures stand beside those of
+release 1.1 measured the same way (run record "Release 1.1 measured as
+release 1.2 is measured"):
+
+| Figure | 1.1 | 1.2 flow, first full build | Target of 1.2 |
+|---|---|---|---|
+| Hold cells | 6,009 | 3,875 (3,614 before the ECO) | at most 1,500: listed miss |
+| Placed cells | 57,760 | 56,673 | fewer: met |
+| Power at TT on the workload, total and without the SRAMs | 57.24 mW, 12.88 mW | 58.49 mW, 14.14 mW | both lower: missed, open |
+| `clk` spread at SS, routed | 91.6 ps | 102.9 ps, with four SRAMs clocked early on purpose | at most 45 ps: listed miss |
+| Scan hop wire against the stitched order | 2.89 times | 2.42 times | at most 1.5 times: listed miss |
+| Setup at func SS | +46.9 ps | +63.8 ps | at least +46.8 ps: met |
+| Hold at FF | +6.1 ps | +9.9 ps | met |
+| SLVT share | 8.9% at 1.0 | 10.2% | at most 35%: met |
+| Outline and pins | 286.20 x 143.10 um | 286.74 x 143.37 um, every signal pin moved | equal: missed in this build, fixed in the flow since |
+| ECO of the routed block | every signal wire rerouted | 2,147 of 58,839 nets rerouted, 0 router violations, 41 min with one route stopped and started again | only the nets that it changed |
+
+Sign-off of that build gave SIGNOFF FAIL (27 passed): its views are not
+committed (`rebuilt`), and its die area and power exceed their goals
+(`goals`, `record`). The view check also found the write link's late output
+models up to 18.6 ps optimistic at SS. The three listed misses are in
+`checks/targets_missed.tsv`, where the targets check reads them, and in
+`signoff/pending`, each with its best figure and cause. Power, placed cells
+and setup at func SS are goals in `signoff/tme.toml`.
 
 RTL freeze is declared at commit 4b8b093. The outline is fixed with it: a
 286.20 x 143.10 um die (40,955 um2, ratio 2:1) and a 284.04 x 140.94 um core
@@ -105,19 +134,18 @@ change that `frozen` allows under `except`.
 
 These weaknesses are known and not fixed:
 
-- The ECO of release 1.0 destroys and reroutes every signal wire, about 30
-  minutes of each run. The 2,269,378 violations it met with the untouched
-  wires kept came from extraction in the routing session, which rewrites
-  every wire and drops the router's patch shapes (run record "Kept wires in
-  an incremental ECO route"). `make eco` of 1.0 stays as released, and the
-  ECO of release 1.1 routes incrementally without extracting.
-- The scan order by clock leaf makes the scan hop wire 3.3 times that of the
-  stitched order.
+- The released ECO of 1.0 and 1.1 destroys and reroutes every signal wire.
+  The head's `make eco` keeps every wire that it does not change, but the
+  router can stop on a kept pin for which it finds no access point
+  (DRT-1231); make then starts the route again with that pin's net rerouted,
+  at most three times, and each stop costs up to 20 minutes.
+- The head's scan order makes the scan hop wire 2.42 times that of the
+  stitched order: an order at 1.45 times needs about 1,900 more hold cells.
 - The ECO session loads both corners at once, which makes hold on `cfg_clk`
-  pessimistic at FF there (the "free" line, -19.5 ps on 21 endpoints, which no
-  sign-off mode sees).
-- About 3,900 buffers for hold (3,606 at the clock tree, and the ECO's 287
-  for hold and slew) come from a routed `clk` spread of 89 ps at SS.
+  pessimistic at FF there, a check that no sign-off mode sees.
+- The head's block holds 3,614 hold cells before its ECO, most of them at
+  SRAM pins, at ports and on scan hops at a leaf change (run record "First
+  full build of the release 1.2 flow").
 - The SRAM views are typical only, so SRAM timing, power and drop are
   estimates.
 

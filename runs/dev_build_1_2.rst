@@ -259,6 +259,38 @@ at SS and TT by 10.0 and 18.6 ps in both modes (two pairs of six passed, FF
 in both modes), where release 1.1 agreed within 1.3 ps. The cause was not
 traced in this run.
 
+Copies of the clock gates
+=========================
+
+Variant NS ran the clock-tree stage of variant H (4 threads, same placement
+and scripts) with no gate copied (``CLOCK_GATE_SPAN`` above the die's size).
+Counted in each ``4_cts.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Clock gates
+     - Clock buffers (``BUFx12f``)
+     - Hold cells
+     - ``clk`` at SS, stage report (ps)
+   * - H, copies at 60 um
+     - 437
+     - 1,926
+     - 3,620
+     - 254.0 to 308.5
+   * - NS, no copies
+     - 223
+     - 1,559
+     - 3,483
+     - 240.4 to 324.1
+
+The copies narrow the tree by 29 ps but add 214 gates and 367 buffers that
+toggle every cycle, and 137 hold cells rather than removing any. A buffer of
+the ungated tree drew 13.8 uW in this build against 0.05 uW for a hold cell,
+so the flow now makes no copies (``CLOCK_GATE_SPAN = 0``). Its power was not
+measured in this session.
+
 Open after this build
 =====================
 

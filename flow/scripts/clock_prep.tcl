@@ -44,7 +44,7 @@ proc gate_groups {loads span} {
 }
 set copies 0
 set split 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$gate_span > 0 ? [$block getInsts] : {}}] {
   if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_cfg_gate* [$inst getName]]} {
     continue
   }

@@ -52,7 +52,9 @@ Scan order by region
 Wide clock gates
    ``clock_prep.tcl`` gives a clock gate whose registers spread over more
    than ``CLOCK_GATE_SPAN`` um (width plus height) a copy for each part, with
-   the same clock and enables.
+   the same clock and enables. The flow later set the span to 0, which makes
+   no copy, once their cost in clock buffers was counted (run record "First
+   full build of the release 1.2 flow", section "Copies of the clock gates").
 
 Balancing
    ``clock_balance.tcl`` takes the tree's buffers and clock gates level by

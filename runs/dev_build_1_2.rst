@@ -291,6 +291,33 @@ the ungated tree drew 13.8 uW in this build against 0.05 uW for a hold cell,
 so the flow now makes no copies (``CLOCK_GATE_SPAN = 0``). Its power was not
 measured in this session.
 
+The head's flow to global route
+===============================
+
+The head at commit 5b8ae7c (the outline of release 1.0, the balancing of
+variant H, no gate copies) ran from synthesis to global route on 8 threads
+in a build folder of its own:
+
+.. code-block:: text
+
+   outline: die 286.200 x 143.100 um, core 284.040 x 140.940 um, 522 rows, 52.1% estimated utilization
+   clock: cfg_clk mean 323.1 -> 284.0 ps at SS against 291.4 ps
+   clock: 5 SRAMs clocked early
+   scan_order: after all chains, 1645 of 11186 flop hops change leaf, 40292 um
+   4_cts.odb: 1,556 clock buffers, 223 clock gates, 3,287 hold cells
+   report: grt: global route overflow 0
+   report: grt: setup WNS     -0.7 ps   TNS       -1.0 ps      (SS)
+   report: grt: hold  WNS    -44.0 ps   TNS    -1301.9 ps      (FF)
+   report: grt: latency clk     10604 registers  min  266.7  mean  298.1  max  351.5 ps   (SS)
+   report: grt: latency cfg_clk   594 registers  min  326.6  mean  330.9  max  342.7 ps   (SS)
+
+The resizer's own line read 718 hold buffers inserted; the database holds
+3,287, so that line counts only part of the repair. Without the gate copies
+the latest ``clk`` register comes at 351.5 ps at SS at global route, over the
+specification's 350 ps, where the first full build with copies read 332.5 ps
+at the same stage and 327.7 ps routed. The copies therefore hold the
+insertion delay inside its limit, at the cost in clock buffers above.
+
 Open after this build
 =====================
 

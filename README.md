@@ -162,7 +162,7 @@ single threads.
 | `make bench` | the testbench alone (Verilator), nine runs, each with `+release=1.1` |
 | `make model` | the two Murphi models (needs the Debian package `rumur`, which the target installs); `make model-faults` runs their fault variants, each of which must fail |
 | `make platform synth floorplan place cts route finish` | the seven-layer platform and the flow stages to GDS, each rerun when the content of its inputs changes |
-| `make eco` | the hold and slew repair on the routed block (`flow/scripts/eco.tcl`): the flow variant `eco`, with its database, netlist, parasitics and GDS |
+| `make eco` | the hold and slew repair on the routed block (`flow/scripts/eco.tcl`), which reroutes only the nets that it changes (`flow/scripts/eco_reroute.tcl`): the flow variant `eco`, with its database, netlist, parasitics and GDS |
 | `make views` | the hand-off views from the ECO's database: GDS, abstract LEF, six pairs of late and early Liberty models, netlist, SPEF and integration SDC; `make views-commit` copies the LEF and the models to `views/` and `views/early/` |
 | `make signoff` | every stage to GDS, the ECO and the views, then the sign-off command in both modes and the project's own checks (four-state simulation of the final netlist, scan shift through every chain, the targets that sign-off does not measure, the view checks and their bad inputs, the layout checks' bad inputs); `SIGNOFF_FLAGS=--record` adds the run to `runs/signoff.csv` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |

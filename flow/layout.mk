@@ -19,10 +19,11 @@ export CTS_ARGS = -buf_list $(CLOCK_BUFFER_CELL) -root_buf $(CLOCK_BUFFER_CELL) 
 # Early gates and leaves are delayed by small buffers, which drive a single clock pin each.
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 # A clock gate whose registers spread wider than this (width plus height, um) is copied for each
-# part; 0 copies none. Copies at 60 um narrowed the tree's estimate from 83.7 to 54.5 ps at the
-# clock-tree stage, but added 214 gates and 367 clock buffers, which toggle every cycle, and 137
-# hold cells rather than removing any, so the flow makes none.
-export CLOCK_GATE_SPAN = 0
+# part; 0 copies none. At global route with the 1.0 outline: no copies put the latest clk register
+# at 351.5 ps at SS, over the 350 ps limit, with 1,556 clock buffers; copies at 100 um (75 of
+# them) 272.4 to 319.7 ps with 1,658; copies at 60 um cost 367 buffers over none at the clock-tree
+# stage. A clock buffer toggles every cycle, so the flow copies only the widest gates.
+export CLOCK_GATE_SPAN = 100
 # cfg_clk lands this many ps after the median clk register at SS.
 export CFG_CLK_LAG = 10
 # An SRAM with setup to spare takes its clock this many ps before its registers at SS.

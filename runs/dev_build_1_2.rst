@@ -318,6 +318,22 @@ specification's 350 ps, where the first full build with copies read 332.5 ps
 at the same stage and 327.7 ps routed. The copies therefore hold the
 insertion delay inside its limit, at the cost in clock buffers above.
 
+The same run with ``CLOCK_GATE_SPAN=100`` given to make, from the same
+placement, copied 75 gates (69 split):
+
+.. code-block:: text
+
+   4_cts.odb: 1,658 clock buffers, 298 clock gates, 3,270 hold cells
+   report: grt: global route overflow 0
+   report: grt: setup WNS      0.4 ps   TNS        0.0 ps      (SS)
+   report: grt: hold  WNS    -20.3 ps   TNS     -120.1 ps      (FF)
+   report: grt: latency clk     10604 registers  min  272.4  mean  291.5  max  319.7 ps   (SS)
+   report: grt: latency cfg_clk   594 registers  min  341.7  mean  345.9  max  356.5 ps   (SS)
+
+It keeps the latest register 30 ps inside the limit with 102 buffers more
+than no copies and 268 fewer than copies at 60 um, so the flow now copies at
+100 um. Neither run went past global route.
+
 Open after this build
 =====================
 

@@ -52,9 +52,11 @@ Scan order by region
 Wide clock gates
    ``clock_prep.tcl`` gives a clock gate whose registers spread over more
    than ``CLOCK_GATE_SPAN`` um (width plus height) a copy for each part, with
-   the same clock and enables. The flow later set the span to 0, which makes
-   no copy, once their cost in clock buffers was counted (run record "First
-   full build of the release 1.2 flow", section "Copies of the clock gates").
+   the same clock and enables. The flow later set the span to 100 um, which
+   copies only the widest gates, once their cost in clock buffers and the
+   insertion delay without them were measured (run record "First full build
+   of the release 1.2 flow", sections "Copies of the clock gates" and "The
+   head's flow to global route").
 
 Balancing
    ``clock_balance.tcl`` takes the tree's buffers and clock gates level by

@@ -16,6 +16,10 @@ export CTS_ARGS = -buf_list $(CLOCK_BUFFER_CELL) -root_buf $(CLOCK_BUFFER_CELL) 
   -sink_clustering_enable -sink_clustering_max_diameter 30 \
   -macro_clustering_size 10 -macro_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none
+# Leaf buffers are sized down to the smallest of these that keeps their sinks' slew within
+# CLOCK_LEAF_SLEW ps at SS.
+export CLOCK_LEAF_CELLS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+export CLOCK_LEAF_SLEW  = 30
 # Early gates and leaves are delayed by small buffers, which drive a single clock pin each.
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 # A clock gate whose registers spread wider than this (width plus height, um) is copied for each

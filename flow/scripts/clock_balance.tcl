@@ -322,6 +322,70 @@ foreach net [dict keys $leaf_nets] {
 refresh_timing
 puts "clock: $split wide leaves and SRAMs given a second driver"
 
+# Size the leaf buffers down
+# The tree builder drives every leaf with CLOCK_BUFFER_CELL, though most leaves clock four to
+# twelve registers within 30 um. A clock buffer toggles every cycle: in the first full build of
+# the 1.2 flow the 1,145 leaf buffers drew 2.16 mW at TT, half of it inside the buffers. Each
+# buffer that drives registers or clock gates, and no SRAM, takes the smallest of
+# CLOCK_LEAF_CELLS that keeps the slew at its sinks within CLOCK_LEAF_SLEW ps at SS. Its
+# parent's load falls with it, so the arrivals move; the balancing below follows.
+set leaf_masters {}
+foreach name [concat $::env(CLOCK_LEAF_CELLS) $::env(CLOCK_BUFFER_CELL)] {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "clock: no cell $name"
+  }
+  lappend leaf_masters $master
+}
+proc sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![clock_sink $iterm]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      error "clock: no timing pin for [[$iterm getInst] getName]"
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set sized [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $buffer_master} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sinks 0
+  set macro 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro 1
+    } elseif {[clock_sink $iterm]} {
+      incr sinks
+    }
+  }
+  if {!$sinks || $macro} {
+    continue
+  }
+  foreach master $leaf_masters {
+    $inst swapMaster $master
+    if {[sink_slew $net] <= $::env(CLOCK_LEAF_SLEW)} {
+      break
+    }
+  }
+  dict incr sized [[$inst getMaster] getName]
+}
+refresh_timing
+puts "clock: leaf buffers sized: [lsort -stride 2 $sized]"
+
 # Balance the clock gates and the leaves
 # The tree builder balances each gated subtree as one sink and puts chains of delay buffers
 # above the builder's slot gates, so that release 1.1 clocked its registers from 241 to 333 ps

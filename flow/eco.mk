@@ -51,13 +51,17 @@ $(ECO_PLACED): $(ECO_STAMPS)/eco_repair.hash
 	test -f $@
 
 # Reroute the nets whose pins changed and keep every other wire
+# A session that stops on DRT-1231 lists the pin, and the next one reroutes its net from the
+# start. Each session found at most one such pin: one restart in the first full build of the 1.2
+# flow, two in the build of commit e2ed958 (about 12 minutes a session), so make allows six.
+ECO_ROUTE_ATTEMPTS := 1 2 3 4 5 6
 $(ECO_ROUTED): $(ECO_STAMPS)/eco_route.hash $(ECO_PLACED)
 	@echo "flow: incremental route of the ECO"
 	rm -f $@ $(ECO_ACCESS_PINS)
-	for attempt in 1 2 3; do \
+	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
 	  $(call eco_run,eco_reroute,6_0_eco_route_$$attempt) || true; \
 	  if [ -f $@ ]; then break; fi; \
-	  if [ $$attempt = 3 ] || ! grep -q 'DRT-1231 on .* kept pins' $(ECO_LOGS)/6_0_eco_route_$$attempt.log; then exit 1; fi; \
+	  if [ $$attempt = $(lastword $(ECO_ROUTE_ATTEMPTS)) ] || ! grep -q 'DRT-1231 on .* kept pins' $(ECO_LOGS)/6_0_eco_route_$$attempt.log; then exit 1; fi; \
 	  echo "flow: the ECO route starts again with the nets of $$(wc -l < $(ECO_ACCESS_PINS)) kept pins without access"; \
 	done
 	test -f $@

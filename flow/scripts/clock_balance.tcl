@@ -326,7 +326,7 @@ puts "clock: $split wide leaves and SRAMs given a second driver"
 # The tree builder drives every leaf with CLOCK_BUFFER_CELL, though most leaves clock four to
 # twelve registers within 30 um. A clock buffer toggles every cycle: in the first full build of
 # the 1.2 flow the 1,145 leaf buffers drew 2.16 mW at TT, half of it inside the buffers. Each
-# buffer that drives registers or clock gates, and no SRAM, takes the smallest of
+# buffer of a clock net that drives registers or clock gates, and no SRAM, takes the smallest of
 # CLOCK_LEAF_CELLS that keeps the slew at its sinks within CLOCK_LEAF_SLEW ps at SS. Its
 # parent's load falls with it, so the arrivals move; the balancing below follows.
 set leaf_masters {}
@@ -357,7 +357,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
     continue
   }
   set sinks 0
@@ -385,6 +385,92 @@ foreach inst [$block getInsts] {
 }
 refresh_timing
 puts "clock: leaf buffers sized: [lsort -stride 2 $sized]"
+
+# Size the upper buffers down
+# With the leaves sized, the buffers above them drive a third of their former pin load. In the
+# build of commit e2ed958 its 392 upper buffers drew 0.20 mW more in BUFx12f than in BUFx6f
+# (sign-off's power session with its SPEF, the cells alone swapped). Each buffer that drives only
+# buffers takes the smallest of CLOCK_UPPER_CELLS that keeps the slew at their inputs within
+# CLOCK_LEAF_SLEW ps at SS, from the leaves' parents up, so that each buffer sees its loads as
+# sized. The port's buffer keeps its cell.
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      error "clock: no timing pin for [[$iterm getInst] getName]"
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set upper_masters {}
+foreach name [concat $::env(CLOCK_UPPER_CELLS) $::env(CLOCK_BUFFER_CELL)] {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "clock: no cell $name"
+  }
+  lappend upper_masters $master
+}
+# Upper buffers and the upper buffers that each one drives
+set uppers [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $buffer_master || $inst eq $port_buffer} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set only_buffers 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set only_buffers 0
+    }
+  }
+  if {$only_buffers} {
+    dict set uppers $inst 1
+  }
+}
+# Height of each upper buffer above the leaves
+set height [dict create]
+dict for {inst flag} $uppers {
+  dict set height $inst 0
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {inst flag} $uppers {
+    set level 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isOutputSignal] && [dict exists $uppers $load]} {
+        set level [expr {max($level, [dict get $height $load] + 1)}]
+      }
+    }
+    if {$level != [dict get $height $inst]} {
+      dict set height $inst $level
+      set changed 1
+    }
+  }
+}
+set upper_sized [dict create]
+foreach inst [lsort -command {apply {{a b} {expr {[dict get $::clock_upper_height $a] - [dict get $::clock_upper_height $b]}}}} \
+    [dict keys [set ::clock_upper_height $height]]] {
+  set net [[$inst findITerm Y] getNet]
+  foreach master $upper_masters {
+    $inst swapMaster $master
+    if {[load_slew $net] <= $::env(CLOCK_LEAF_SLEW)} {
+      break
+    }
+  }
+  dict incr upper_sized [[$inst getMaster] getName]
+}
+refresh_timing
+puts "clock: upper buffers sized: [lsort -stride 2 $upper_sized]"
 
 # Balance the clock gates and the leaves
 # The tree builder balances each gated subtree as one sink and puts chains of delay buffers

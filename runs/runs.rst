@@ -221,3 +221,23 @@ those figures are estimates.
      - 0
      - 8,964.1 cells
      - 56,673
+   * - clock_power_1_2.rst variant V1 (clock leaves sized)
+     - e2ed958
+     - global route (4 threads)
+     - +0.2 (SS, global route)
+     - 0
+     - -45.7 (FF, global route)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - clock_power_1_2.rst, build of e2ed958 (make signoff from the clock tree, not a release)
+     - e2ed958
+     - sign-off, SIGNOFF FAIL (rebuilt, goals: power 57.253 mW, record)
+     - +51.9 (func SS)
+     - 0
+     - +1.2 (FF); 3,535 hold cells
+     - 0 at global route; incremental, 4,292 nets rerouted
+     - 0
+     - 8,665.5 cells
+     - 55,766

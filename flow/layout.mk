@@ -20,8 +20,10 @@ export CTS_ARGS = -buf_list $(CLOCK_BUFFER_CELL) -root_buf $(CLOCK_BUFFER_CELL) 
 # CLOCK_LEAF_SLEW ps at SS.
 export CLOCK_LEAF_CELLS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 export CLOCK_LEAF_SLEW  = 30
-# The buffers above the leaves are sized down in the same way, to these cells.
+# The buffers above the leaves are sized down in the same way, to these cells, where their
+# loads' latest arrival at SS moves no more than CLOCK_UPPER_DELAY ps later.
 export CLOCK_UPPER_CELLS = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+export CLOCK_UPPER_DELAY = 1
 # Early gates and leaves are delayed by small buffers, which drive a single clock pin each.
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 # A clock gate whose registers spread wider than this (width plus height, um) is copied for each

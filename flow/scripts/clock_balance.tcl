@@ -389,10 +389,14 @@ puts "clock: leaf buffers sized: [lsort -stride 2 $sized]"
 # Size the upper buffers down
 # With the leaves sized, the buffers above them drive a third of their former pin load. In the
 # build of commit e2ed958 its 392 upper buffers drew 0.20 mW more in BUFx12f than in BUFx6f
-# (sign-off's power session with its SPEF, the cells alone swapped). Each buffer that drives only
-# buffers takes the smallest of CLOCK_UPPER_CELLS that keeps the slew at their inputs within
-# CLOCK_LEAF_SLEW ps at SS, from the leaves' parents up, so that each buffer sees its loads as
-# sized. The port's buffer keeps its cell.
+# (sign-off's power session with its SPEF, the cells alone swapped). Sized by the slew at their
+# loads alone, they put the latest clk register at 336.7 ps at SS after balancing, against
+# 309.1 ps, since a smaller cell on a trunk wire is slower. Each buffer that drives only buffers
+# therefore takes the smallest of CLOCK_UPPER_CELLS that keeps the slew at its loads within
+# CLOCK_LEAF_SLEW ps and brings its loads' latest arrival at SS no more than
+# CLOCK_UPPER_DELAY ps later than in CLOCK_BUFFER_CELL, from the leaves' parents up, so that each
+# buffer sees its loads as sized. The arrival includes the parent's gain from the lighter load.
+# The port's buffer keeps its cell.
 proc load_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -406,6 +410,22 @@ proc load_slew {net} {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
+}
+# Latest arrival of clk at SS over the loads of a net, in ps
+proc load_arrival {net} {
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "clock: no arrival at [[$iterm getInst] getName]"
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
 }
 set upper_masters {}
 foreach name [concat $::env(CLOCK_UPPER_CELLS) $::env(CLOCK_BUFFER_CELL)] {
@@ -461,9 +481,11 @@ set upper_sized [dict create]
 foreach inst [lsort -command {apply {{a b} {expr {[dict get $::clock_upper_height $a] - [dict get $::clock_upper_height $b]}}}} \
     [dict keys [set ::clock_upper_height $height]]] {
   set net [[$inst findITerm Y] getNet]
+  set reference [load_arrival $net]
   foreach master $upper_masters {
     $inst swapMaster $master
-    if {[load_slew $net] <= $::env(CLOCK_LEAF_SLEW)} {
+    if {[load_slew $net] <= $::env(CLOCK_LEAF_SLEW) \
+        && [load_arrival $net] <= $reference + $::env(CLOCK_UPPER_DELAY)} {
       break
     }
   }

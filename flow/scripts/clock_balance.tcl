@@ -393,9 +393,11 @@ puts "clock: leaf buffers sized: [lsort -stride 2 $sized]"
 # loads alone, they put the latest clk register at 336.7 ps at SS after balancing, against
 # 309.1 ps, since a smaller cell on a trunk wire is slower. Each buffer that drives only buffers
 # therefore takes the smallest of CLOCK_UPPER_CELLS that keeps the slew at its loads within
-# CLOCK_LEAF_SLEW ps and brings its loads' latest arrival at SS no more than
+# CLOCK_LEAF_SLEW ps and brings the latest arrival at SS at its loads' outputs no more than
 # CLOCK_UPPER_DELAY ps later than in CLOCK_BUFFER_CELL, from the leaves' parents up, so that each
-# buffer sees its loads as sized. The arrival includes the parent's gain from the lighter load.
+# buffer sees its loads as sized. Measured at the loads' inputs alone, the arrivals of the
+# registers still moved as above: a smaller driver's slew slows its loads too. The arrival
+# includes the parent's gain from the lighter load.
 # The port's buffer keeps its cell.
 proc load_slew {net} {
   set worst 0.0
@@ -411,14 +413,15 @@ proc load_slew {net} {
   }
   return $worst
 }
-# Latest arrival of clk at SS over the loads of a net, in ps
+# Latest arrival of clk at SS at the outputs of the buffers that a net drives, in ps
+# A smaller driver slows its loads through its slew as well as its own delay.
 proc load_arrival {net} {
   set latest 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/Y"]
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
       error "clock: no arrival at [[$iterm getInst] getName]"

@@ -17,13 +17,12 @@ export CTS_ARGS = -buf_list $(CLOCK_BUFFER_CELL) -root_buf $(CLOCK_BUFFER_CELL) 
   -macro_clustering_size 10 -macro_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none
 # Leaf buffers are sized down to the smallest of these that keeps their sinks' slew within
-# CLOCK_LEAF_SLEW ps at SS.
+# CLOCK_LEAF_SLEW ps at SS, well inside the 60 ps limit. At 30 ps the build of commit e2ed958
+# drew 57.253 mW; a BUFx4f leaf in place of a BUFx6f saves about 0.2 uW. The buffers above the
+# leaves keep BUFx12f: sized down as well (commits 81c6210 to 65947f0), they moved the clk
+# registers to 279 to 338 ps at SS after balancing, against 267 to 309 ps.
 export CLOCK_LEAF_CELLS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
-export CLOCK_LEAF_SLEW  = 30
-# The buffers above the leaves are sized down in the same way, to these cells, where their
-# loads' latest arrival at SS moves no more than CLOCK_UPPER_DELAY ps later.
-export CLOCK_UPPER_CELLS = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
-export CLOCK_UPPER_DELAY = 1
+export CLOCK_LEAF_SLEW  = 40
 # Early gates and leaves are delayed by small buffers, which drive a single clock pin each.
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 # A clock gate whose registers spread wider than this (width plus height, um) is copied for each

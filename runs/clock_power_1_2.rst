@@ -250,8 +250,62 @@ pin, with 104.5 ps of slew at the port, and the model's setup was 5.18 ps
 pessimistic there (4.75 at TT, 4.36 at FF); ``check-abstract-pins``, which the
 failed view step left out, passed when run alone on the same build.
 
+Upper buffers sized, and leaves up to 40 ps
+===========================================
+
+The power session of the build of e2ed958 (its SPEF and activity, the cells
+alone swapped) put its 392 upper clock buffers, those that drive only
+buffers, at 0.145 mW less as ``BUFx8`` and 0.204 mW less as ``BUFx6f``; its
+298 clock gates at 7 uW less as ``ICGx2``, and all ``BUFx6f`` at 39 uW less as
+``BUFx4f``. Three builds of ``make signoff`` (8 threads, from the clock tree on
+the same placement) sized the upper buffers bottom-up after the leaves, and
+each was stopped at the clock-tree stage on the arrivals that its log printed
+(SS, placement estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Rule for an upper buffer
+     - Upper buffers sized
+     - ``clk`` before balancing (ps)
+     - ``clk`` after balancing (ps)
+   * - e2ed958 (leaves only, for comparison)
+     - none
+     - none
+     - 238.3 to 320.9, median 282.9
+     - 267.0 to 309.1
+   * - 81c6210
+     - smallest with 30 ps of slew at its loads
+     - 289 ``BUFx6f``, 17 ``BUFx8``, 80 kept
+     - 241.7 to 343.4, median 296.4
+     - 280.5 to 336.7 (110 nodes delayed)
+   * - 4cec070
+     - as above, and its loads' inputs at most 1 ps later
+     - 278 ``BUFx6f``, 108 kept
+     - 241.7 to 343.4, median 296.4
+     - 280.5 to 337.6 (121 nodes delayed)
+   * - 65947f0
+     - as above, measured at its loads' outputs
+     - 211 ``BUFx6f``, 175 kept
+     - 241.7 to 341.0, median 295.2
+     - 278.9 to 337.6 (83 nodes delayed)
+
+At global route the latest register has come 21 ps after its clock-tree
+figure in the builds above, which would put these trees at the 350 ps limit,
+and the balancing delayed three to four times as many nodes. A one-off
+session on the balanced clock-tree database of e2ed958 sized its upper
+buffers by the same rules and found the registers 55 ps earlier on average,
+with the latest one unmoved; the flow's own order (sizing before the
+balancing, with the builder's delay chains still in place) gave the later
+arrivals above, and that difference was not traced further. The upper buffers
+keep ``BUFx12f`` (commit 652645b), and the leaves may take up to 40 ps of slew
+at SS, well inside the 60 ps limit.
+
 What was not run
 ================
 
 - V2 did not reach global route, and neither variant was routed.
+- The builds of 81c6210, 4cec070 and 65947f0 were stopped at the clock-tree
+  stage; their power was not measured.
 - The power figures of the variants' table are estimates.

@@ -291,8 +291,9 @@ each was stopped at the clock-tree stage on the arrivals that its log printed
      - 241.7 to 341.0, median 295.2
      - 278.9 to 337.6 (83 nodes delayed)
 
-At global route the latest register has come 21 ps after its clock-tree
-figure in the builds above, which would put these trees at the 350 ps limit,
+In the build of e2ed958 the latest register came 21 ps later at global route
+than after balancing (330.0 against 309.1 ps), which would put these trees at
+the 350 ps limit,
 and the balancing delayed three to four times as many nodes. A one-off
 session on the balanced clock-tree database of e2ed958 sized its upper
 buffers by the same rules and found the registers 55 ps earlier on average,

@@ -484,43 +484,44 @@ place, layer and order of release 1.1 (``make check-abstract-pins``).
 
 The clock arrivals at the port registers move, so the port timing moves with
 them (design review row P3). The mean arrival at each interface's port
-registers, release 1.1 against the first full build of the 1.2 flow (run
-records "Release 1.1 measured as release 1.2 is measured" and "First full
-build of the release 1.2 flow"), SS / FF:
+registers, release 1.1 against the latest development build of the 1.2 flow
+(run records "Release 1.1 measured as release 1.2 is measured" and "Clock
+power of release 1.2", build of e2ed958), SS / FF:
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Release 1.1 (ps)
-     - 1.2 flow, first build (ps)
+     - 1.2 flow, build of e2ed958 (ps)
      - Change (ps)
    * - command link (``clk``)
      - 273.0 / 176.8
-     - 277.3 / 181.0
-     - +4.3 / +4.2
+     - 288.8 / 188.4
+     - +15.8 / +11.6
    * - write link (``clk``)
      - 282.6 / 188.3
-     - 283.7 / 187.5
-     - +1.1 / -0.8
+     - 293.0 / 194.7
+     - +10.4 / +6.4
    * - texture links (``clk``)
      - 266.8 / 173.3
-     - 274.2 / 178.7
-     - +7.4 / +5.4
+     - 284.6 / 187.6
+     - +17.8 / +14.3
    * - AXI4-Lite (``cfg_clk``)
      - 348.5 / 228.3
-     - 329.5 / 212.7
-     - -19.0 / -15.6
+     - 317.8 / 203.9
+     - -30.7 / -24.4
    * - scan ports (``clk``)
      - 251.2 / 159.6
-     - 281.1 / 182.2
-     - +29.9 / +22.6
+     - 282.8 / 182.0
+     - +31.6 / +22.4
 
 A later arrival at a port register takes setup from the paths into it and
-gives it to output hold, and an earlier one does the reverse: the AXI4-Lite
-inputs lose about 19 ps of setup at SS and its outputs about 16 ps of hold at
-FF. These are figures of a development build; the release gives its own, with
-the models of both modes. Time the partition with the 1.2 models before
+gives it to output hold, and an earlier one does the reverse: in that build
+the AXI4-Lite inputs lose about 31 ps of setup at SS and its outputs about
+24 ps of hold at FF, while the ``clk`` interfaces, 6 to 32 ps later, lose
+output setup and input hold. These are figures of a development build; the release gives its own, with each interface's port timing in both
+modes beside release 1.1's. Time the partition with the 1.2 models before
 swapping the abstract.
 
 Status

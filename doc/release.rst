@@ -50,6 +50,12 @@ release commit yet. What stands so far:
 - The targets check reports the ``clk`` spread, the scan hop wire, the hold
   cells and each interface's port arrival, and names the targets that the
   block misses in ``checks/targets_missed.tsv``.
+- The clock tree's power: release 1.1 rebuilt and measured by kind of cell,
+  the clock buffers and copied gates that put the first full build 1.25 mW
+  over it, and leaf buffers sized down to the smallest cell that holds their
+  slew, which brought a build to 57.253 mW, 12 uW over release 1.1 (run
+  record "Clock power of release 1.2"). The head lets the leaves take up to
+  40 ps of slew; no full build of it is recorded yet.
 
 Release 1.1
 ===========

@@ -36,32 +36,36 @@ from a clean checkout with an empty build folder built every stage, the ECO of
 
 Release 1.2, the next tape-out database, is in work and has no release commit
 yet (doc/release.rst, section "Release 1.2 (in preparation)"). The head folds
-the 1.1 change into `rtl/`, and its flow removes hold padding at its causes.
-Its first full build (run record "First full build of the release 1.2 flow")
-is a development run, not a release, and its figures stand beside those of
+the 1.1 change into `rtl/`, and its flow removes hold padding at its causes and
+sizes the clock tree's leaf buffers down. Its full builds (run records "First
+full build of the release 1.2 flow" and "Clock power of release 1.2") are
+development runs, not releases, and their figures stand beside those of
 release 1.1 measured the same way (run record "Release 1.1 measured as
 release 1.2 is measured"):
 
-| Figure | 1.1 | 1.2 flow, first full build | Target of 1.2 |
-|---|---|---|---|
-| Hold cells | 6,009 | 3,875 (3,614 before the ECO) | at most 1,500: listed miss |
-| Placed cells | 57,760 | 56,673 | fewer: met |
-| Power at TT on the workload, total and without the SRAMs | 57.24 mW, 12.88 mW | 58.49 mW, 14.14 mW | both lower: missed, open |
-| `clk` spread at SS, routed | 91.6 ps | 102.9 ps, with four SRAMs clocked early on purpose | at most 45 ps: listed miss |
-| Scan hop wire against the stitched order | 2.89 times | 2.42 times | at most 1.5 times: listed miss |
-| Setup at func SS | +46.9 ps | +63.8 ps | at least +46.8 ps: met |
-| Hold at FF | +6.1 ps | +9.9 ps | met |
-| SLVT share | 8.9% at 1.0 | 10.2% | at most 35%: met |
-| Outline and pins | 286.20 x 143.10 um | 286.74 x 143.37 um, every signal pin moved | equal: missed in this build, fixed in the flow since |
-| ECO of the routed block | every signal wire rerouted | 2,147 of 58,839 nets rerouted, 0 router violations, 41 min with one route stopped and started again | only the nets that it changed |
+| Figure | 1.1 | First full build (afc7a61) | Build of e2ed958 | Target of 1.2 |
+|---|---|---|---|---|
+| Hold cells | 6,009 | 3,875 | 3,535 | at most 1,500: listed miss |
+| Placed cells | 57,760 | 56,673 | 55,766 | fewer: met |
+| Power at TT on the workload, total and without the SRAMs | 57.241 mW, 12.882 mW | 58.489 mW, 14.14 mW | 57.253 mW, 12.916 mW | both lower: missed by 12 and 34 uW, open |
+| `clk` spread at SS, routed | 91.6 ps | 102.9 ps | 88.3 ps | at most 45 ps: listed miss |
+| Scan hop wire against the stitched order | 2.89 times | 2.42 times | 2.45 times | at most 1.5 times: listed miss |
+| Setup at func SS | +46.9 ps | +63.8 ps | +51.9 ps | at least +46.8 ps: met |
+| Hold at FF | +6.1 ps | +9.9 ps | +1.2 ps | met |
+| SLVT share | 8.9% at 1.0 | 10.2% | 9.5% | at most 35%: met |
+| Outline and pins | 286.20 x 143.10 um | 286.74 x 143.37 um, every signal pin moved | equal to 1.1 (`check-abstract-pins`) | equal |
+| ECO of the routed block | every signal wire rerouted | 2,147 nets rerouted, 41 min | 4,292 nets rerouted, 53,669 of 53,859 kept wires equal, 65 min | only the nets that it changed |
 
-Sign-off of that build gave SIGNOFF FAIL (27 passed): its views are not
-committed (`rebuilt`), and its die area and power exceed their goals
-(`goals`, `record`). The view check also found the write link's late output
-models up to 18.6 ps optimistic at SS. The three listed misses are in
-`checks/targets_missed.tsv`, where the targets check reads them, and in
-`signoff/pending`, each with its best figure and cause. Power, placed cells
-and setup at func SS are goals in `signoff/tme.toml`.
+Sign-off of the build of e2ed958 gave SIGNOFF FAIL (27 passed): its views are
+not committed (`rebuilt`), its power exceeds its goal by 13 uW (`goals`), and
+its cell area differs from the recorded one by more than 2% (`record`). Its
+view check found one figure 0.18 ps outside its 5 ps bound (the texture
+links' input setup at SS, at a port whose wire runs 37 um to its first cell).
+The head keeps the upper clock buffers in `BUFx12f` and lets the leaves take
+up to 40 ps of slew (commit 652645b); no full build of it is recorded yet. The three listed misses are in `checks/targets_missed.tsv`,
+where the targets check reads them, and in `signoff/pending`, each with its
+best figure and cause. Power, placed cells and setup at func SS are goals in
+`signoff/tme.toml`.
 
 RTL freeze is declared at commit 4b8b093. The outline is fixed with it: a
 286.20 x 143.10 um die (40,955 um2, ratio 2:1) and a 284.04 x 140.94 um core

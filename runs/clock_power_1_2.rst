@@ -178,34 +178,42 @@ one-off session over each ECO database):
      - Release 1.1
      - First full build (afc7a61)
      - Build of e2ed958
+     - Build of 652645b
    * - registers and latches
      - 5.266 (11,198)
      - 5.252 (11,198)
      - 5.277 (11,198)
+     - 5.293 (11,198)
    * - clock buffers
      - 3.836 (1,589)
      - 4.937 (1,936)
      - 3.847 (1,678)
+     - 3.439 (1,679)
    * - clock gates
      - 0.132 (223)
      - 0.281 (437)
      - 0.184 (298)
+     - 0.191 (298)
    * - hold cells
      - 0.249 (6,009)
      - 0.211 (3,875)
      - 0.192 (3,535)
+     - 0.194 (3,606)
    * - other logic
      - 3.399 (38,741)
      - 3.458 (39,227)
      - 3.415 (39,057)
+     - 3.420 (39,057)
    * - SRAM instances
      - 24.359
      - 24.351
      - 24.337
+     - 24.338
    * - sign-off total
      - 57.241
      - 58.489
      - 57.253
+     - 56.875
 
 The SRAMs' total in sign-off's figures (44.36 mW in 1.1) adds their macro
 models' power to the instance table. The first full build's 1.25 mW over 1.1
@@ -303,10 +311,60 @@ arrivals above, and that difference was not traced further. The upper buffers
 keep ``BUFx12f`` (commit 652645b), and the leaves may take up to 40 ps of slew
 at SS, well inside the 60 ps limit.
 
+The build of 652645b
+====================
+
+``make signoff`` of commit 652645b (leaves up to 40 ps, upper buffers in
+``BUFx12f``) ran on 8 threads from the clock tree on the same placement, in a
+checkout of that commit of its own. Its leaves took
+1,022 ``BUFx4f``, 135 ``BUFx6f``, 62 ``BUFx8`` and kept 28 ``BUFx12f``; the
+balancing ended at 271.6 to 314.2 ps at SS. The setup repair after the tree
+took 1,053 s (80 s in the build of e2ed958): 7,095 endpoints missed setup
+before it, against 3,964, and the worst of them for most of that time was a
+clock gate's test enable (-64.3 ps). At global route
+setup was -0.5 ps at SS, hold -42.4 ps at FF, ``clk`` 277.5 to 341.2 ps at SS,
+no overflow. Sign-off gave SIGNOFF FAIL (27 passed): ``slack``, ``rebuilt``
+(views not committed) and ``record`` (cell area and wire length more than 2%
+under the recorded figures).
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=8648.8 wire_length_um=5.2911e+05 power_mw=56.875
+            period_ns=1.176 setup_slack_ns=0.056566 hold_slack_ns=-0.007974 ...
+   slack:   hold/func/FF -0.007974 ns (at least 0), tex_rpt_tag[480] to u_tags.in_tag[480]$_DFF_P_/D;
+            4 of 24472 endpoints miss, by 0.0249 ns in all
+   slack:   hold/shift/FF -0.005973 ns, the same path; 4 of 24472 endpoints miss
+   goals:   power_mw 56.875 (at most 57.24), placed_cells 55838 (at most 57759),
+            setup_slack_func_SS_ns 0.056566 (at least 0.0468): all passed
+   targets: MISS clk spread at most 45 ps at SS: ... spread 97.2 ps over 10614 registers and SRAMs
+   targets: MISS hold cells at most 1,500: 3606 hold cells
+   targets: MISS scan hop wire at most 1.5 times the stitched order: ... ratio 2.45, 8 chains
+   targets: PASS SLVT at most 35% of cells: 5375 of 55512 cells, 9.7%
+   CHECK view_timing PASS 20 slacks, setup and hold within 5.0 ps   (each of the six pairs)
+   CHECK abstract_pins PASS 4 items as in the release
+
+Power fell to 56.875 mW, 0.366 mW under release 1.1, and to 12.537 mW without
+the SRAMs (56.875 less 44.338), 0.345 mW under 1.1's 12.882 mW. The clock
+buffers drew 3.439 mW against 3.836 mW in 1.1.
+
+Hold missed at FF on four texture-link inputs (``tex_rpt_tag[477]`` to
+``[481]``), each a port, an input buffer and the register, with no hold cell.
+The ECO's repair had them at +8.4 ps at FF on the base block's parasitics;
+its timing of the routed, extracted ECO read -8.4 ps on the same four, and
+the flow repairs no hold after that. The capture register's clock comes
+25 ps after the reference register that the port's budget counts from
+(191.0 against 166.0 ps at FF). What moved these paths by 17 ps between the
+repair and the routed block was not traced in this session. The ECO's route
+stopped three times on DRT-1231, each time on a scan-enable pin (``SE``) of
+a kept register, and passed in its fourth session: 4,352 nets rerouted,
+53,659 of 53,871 kept wires equal, 72 min from repair to GDS.
+
 What was not run
 ================
 
 - V2 did not reach global route, and neither variant was routed.
 - The builds of 81c6210, 4cec070 and 65947f0 were stopped at the clock-tree
   stage; their power was not measured.
+- The build of 652645b reused the placement of 5b8ae7c and was not a clean
+  checkout with an empty build folder; its views were not committed.
 - The power figures of the variants' table are estimates.

@@ -241,3 +241,13 @@ those figures are estimates.
      - 0
      - 8,665.5 cells
      - 55,766
+   * - clock_power_1_2.rst, build of 652645b (make signoff from the clock tree, not a release)
+     - 652645b
+     - sign-off, SIGNOFF FAIL (slack: hold -8.0 ps at FF on 4 inputs, rebuilt, record)
+     - +56.6 (func SS)
+     - 0
+     - -8.0 (FF); 3,606 hold cells
+     - 0 at global route; incremental, 4,352 nets rerouted
+     - 0
+     - 8,648.8 cells
+     - 55,838

@@ -43,26 +43,31 @@ development runs, not releases, and their figures stand beside those of
 release 1.1 measured the same way (run record "Release 1.1 measured as
 release 1.2 is measured"):
 
-| Figure | 1.1 | First full build (afc7a61) | Build of e2ed958 | Target of 1.2 |
-|---|---|---|---|---|
-| Hold cells | 6,009 | 3,875 | 3,535 | at most 1,500: listed miss |
-| Placed cells | 57,760 | 56,673 | 55,766 | fewer: met |
-| Power at TT on the workload, total and without the SRAMs | 57.241 mW, 12.882 mW | 58.489 mW, 14.14 mW | 57.253 mW, 12.916 mW | both lower: missed by 12 and 34 uW, open |
-| `clk` spread at SS, routed | 91.6 ps | 102.9 ps | 88.3 ps | at most 45 ps: listed miss |
-| Scan hop wire against the stitched order | 2.89 times | 2.42 times | 2.45 times | at most 1.5 times: listed miss |
-| Setup at func SS | +46.9 ps | +63.8 ps | +51.9 ps | at least +46.8 ps: met |
-| Hold at FF | +6.1 ps | +9.9 ps | +1.2 ps | met |
-| SLVT share | 8.9% at 1.0 | 10.2% | 9.5% | at most 35%: met |
-| Outline and pins | 286.20 x 143.10 um | 286.74 x 143.37 um, every signal pin moved | equal to 1.1 (`check-abstract-pins`) | equal |
-| ECO of the routed block | every signal wire rerouted | 2,147 nets rerouted, 41 min | 4,292 nets rerouted, 53,669 of 53,859 kept wires equal, 65 min | only the nets that it changed |
+| Figure | 1.1 | First full build (afc7a61) | Build of e2ed958 | Build of 652645b | Target of 1.2 |
+|---|---|---|---|---|---|
+| Hold cells | 6,009 | 3,875 | 3,535 | 3,606 | at most 1,500: listed miss |
+| Placed cells | 57,760 | 56,673 | 55,766 | 55,838 | fewer: met |
+| Power at TT on the workload, total and without the SRAMs | 57.241 mW, 12.882 mW | 58.489 mW, 14.14 mW | 57.253 mW, 12.916 mW | 56.875 mW, 12.537 mW | both lower: met in the build of 652645b |
+| `clk` spread at SS, routed | 91.6 ps | 102.9 ps | 88.3 ps | 97.2 ps | at most 45 ps: listed miss |
+| Scan hop wire against the stitched order | 2.89 times | 2.42 times | 2.45 times | 2.45 times | at most 1.5 times: listed miss |
+| Setup at func SS | +46.9 ps | +63.8 ps | +51.9 ps | +56.6 ps | at least +46.8 ps: met |
+| Hold at FF | +6.1 ps | +9.9 ps | +1.2 ps | -8.0 ps on four texture-link inputs | met: missed in the build of 652645b, open |
+| SLVT share | 8.9% at 1.0 | 10.2% | 9.5% | 9.7% | at most 35%: met |
+| Outline and pins | 286.20 x 143.10 um | 286.74 x 143.37 um, every signal pin moved | equal to 1.1 (`check-abstract-pins`) | equal to 1.1 | equal |
+| ECO of the routed block | every signal wire rerouted | 2,147 nets rerouted, 41 min | 4,292 nets rerouted, 53,669 of 53,859 kept wires equal, 65 min | 4,352 nets rerouted, 53,659 of 53,871 kept wires equal, 72 min | only the nets that it changed |
 
 Sign-off of the build of e2ed958 gave SIGNOFF FAIL (27 passed): its views are
 not committed (`rebuilt`), its power exceeds its goal by 13 uW (`goals`), and
 its cell area differs from the recorded one by more than 2% (`record`). Its
-view check found one figure 0.18 ps outside its 5 ps bound (the texture
-links' input setup at SS, at a port whose wire runs 37 um to its first cell).
-The head keeps the upper clock buffers in `BUFx12f` and lets the leaves take
-up to 40 ps of slew (commit 652645b); no full build of it is recorded yet. The three listed misses are in `checks/targets_missed.tsv`,
+view check found one figure 0.18 ps outside its 5 ps bound. The head keeps
+the upper clock buffers in `BUFx12f` and lets the leaves take up to 40 ps of
+slew (commit 652645b). Sign-off of its build gave SIGNOFF FAIL (27 passed):
+hold misses by 8.0 ps at FF on four texture-link inputs (`slack`), which the
+ECO's repair had at +8.4 ps before its route; its views are not committed
+(`rebuilt`); and its cell area and wire length are more than 2% under the
+recorded ones (`record`). Its power, placed cells and setup meet their goals,
+and its six pairs of timing models agree with the flat block within 5 ps.
+The three listed misses are in `checks/targets_missed.tsv`,
 where the targets check reads them, and in `signoff/pending`, each with its
 best figure and cause. Power, placed cells and setup at func SS are goals in
 `signoff/tme.toml`.

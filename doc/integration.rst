@@ -486,40 +486,40 @@ The clock arrivals at the port registers move, so the port timing moves with
 them (design review row P3). The mean arrival at each interface's port
 registers, release 1.1 against the latest development build of the 1.2 flow
 (run records "Release 1.1 measured as release 1.2 is measured" and "Clock
-power of release 1.2", build of e2ed958), SS / FF:
+power of release 1.2", build of 652645b), SS / FF:
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Release 1.1 (ps)
-     - 1.2 flow, build of e2ed958 (ps)
+     - 1.2 flow, build of 652645b (ps)
      - Change (ps)
    * - command link (``clk``)
      - 273.0 / 176.8
-     - 288.8 / 188.4
-     - +15.8 / +11.6
+     - 294.0 / 191.2
+     - +21.0 / +14.4
    * - write link (``clk``)
      - 282.6 / 188.3
-     - 293.0 / 194.7
-     - +10.4 / +6.4
+     - 301.4 / 198.9
+     - +18.8 / +10.6
    * - texture links (``clk``)
      - 266.8 / 173.3
-     - 284.6 / 187.6
-     - +17.8 / +14.3
+     - 288.9 / 189.2
+     - +22.1 / +15.9
    * - AXI4-Lite (``cfg_clk``)
      - 348.5 / 228.3
-     - 317.8 / 203.9
-     - -30.7 / -24.4
+     - 317.6 / 203.0
+     - -30.9 / -25.3
    * - scan ports (``clk``)
      - 251.2 / 159.6
-     - 282.8 / 182.0
-     - +31.6 / +22.4
+     - 286.2 / 183.9
+     - +35.0 / +24.3
 
 A later arrival at a port register takes setup from the paths into it and
 gives it to output hold, and an earlier one does the reverse: in that build
 the AXI4-Lite inputs lose about 31 ps of setup at SS and its outputs about
-24 ps of hold at FF, while the ``clk`` interfaces, 6 to 32 ps later, lose
+25 ps of hold at FF, while the ``clk`` interfaces, 11 to 35 ps later, lose
 output setup and input hold. These are figures of a development build; the release gives its own, with each interface's port timing in both
 modes beside release 1.1's. Time the partition with the 1.2 models before
 swapping the abstract.

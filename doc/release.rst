@@ -54,8 +54,10 @@ release commit yet. What stands so far:
   the clock buffers and copied gates that put the first full build 1.25 mW
   over it, and leaf buffers sized down to the smallest cell that holds their
   slew, which brought a build to 57.253 mW, 12 uW over release 1.1 (run
-  record "Clock power of release 1.2"). The head lets the leaves take up to
-  40 ps of slew; no full build of it is recorded yet.
+  record "Clock power of release 1.2"). With the leaves allowed 40 ps of slew
+  (commit 652645b) a build drew 56.875 mW, 12.537 mW without the SRAMs, under
+  both figures of 1.1; it missed hold by 8.0 ps at FF on four texture-link
+  inputs after the ECO's route, which is open.
 
 Release 1.1
 ===========

@@ -353,8 +353,19 @@ The ECO's repair had them at +8.4 ps at FF on the base block's parasitics;
 its timing of the routed, extracted ECO read -8.4 ps on the same four, and
 the flow repairs no hold after that. The capture register's clock comes
 25 ps after the reference register that the port's budget counts from
-(191.0 against 166.0 ps at FF). What moved these paths by 17 ps between the
-repair and the routed block was not traced in this session. The ECO's route
+(191.0 against 166.0 ps at FF). The SDC takes that register from
+``at_mean_arrival``, the register nearest the mean arrival at every corner
+that the session holds. Sign-off times one corner a session, and its
+effective SDCs name a different register for ``tex_rpt_tag[480]`` at each
+corner (FF ``u_builder.line[1].slot[2].value[4]``, TT
+``u_sequencer.queue[0].target[3]``, SS ``u_builder.slot[59].address[18]``),
+while the ECO's sessions hold both corners and so choose one register for
+both. With the sized leaves the registers' FF and SS arrivals no longer keep
+one ratio, so a register near the mean at both corners lies away from the FF
+mean. This reading of the effective SDCs is the likely cause of the 17 ps;
+it was not confirmed by a run in this session. A repair of port paths at FF
+in a session that holds the fast corner alone, as sign-off times them, would
+test it. The ECO's route
 stopped three times on DRT-1231, each time on a scan-enable pin (``SE``) of
 a kept register, and passed in its fourth session: 4,352 nets rerouted,
 53,659 of 53,871 kept wires equal, 72 min from repair to GDS.

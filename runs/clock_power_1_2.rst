@@ -349,23 +349,23 @@ buffers drew 3.439 mW against 3.836 mW in 1.1.
 
 Hold missed at FF on four texture-link inputs (``tex_rpt_tag[477]`` to
 ``[481]``), each a port, an input buffer and the register, with no hold cell.
-The ECO's repair had them at +8.4 ps at FF on the base block's parasitics;
-its timing of the routed, extracted ECO read -8.4 ps on the same four, and
-the flow repairs no hold after that. The capture register's clock comes
+The ECO's repair reported +8.4 ps as the worst hold slack at FF left after
+it, on the base block's parasitics; its timing of the routed, extracted ECO
+read -8.4 ps on these four, and the flow repairs no hold after that. The capture register's clock comes
 25 ps after the reference register that the port's budget counts from
 (191.0 against 166.0 ps at FF). The SDC takes that register from
 ``at_mean_arrival``, the register nearest the mean arrival at every corner
-that the session holds. Sign-off times one corner a session, and its
-effective SDCs name a different register for ``tex_rpt_tag[480]`` at each
-corner (FF ``u_builder.line[1].slot[2].value[4]``, TT
-``u_sequencer.queue[0].target[3]``, SS ``u_builder.slot[59].address[18]``),
-while the ECO's sessions hold both corners and so choose one register for
-both. With the sized leaves the registers' FF and SS arrivals no longer keep
-one ratio, so a register near the mean at both corners lies away from the FF
-mean. This reading of the effective SDCs is the likely cause of the 17 ps;
-it was not confirmed by a run in this session. A repair of port paths at FF
-in a session that holds the fast corner alone, as sign-off times them, would
-test it. The ECO's route
+that the session holds, and sign-off, one corner a session, names a
+different one at each corner (FF ``u_builder.line[1].slot[2].value[4]``, TT
+``u_sequencer.queue[0].target[3]``, SS ``u_builder.slot[59].address[18]``).
+That choice does not explain the miss: one-off OpenSTA sessions (the flow's
+SDC, the flow's SPEF) read -7.97 ps on this path at FF with the fast corner
+alone, on the base block before the ECO as well as on the ECO block, and
+-8.40 ps with both corners loaded on the ECO block, where the session chose
+``u_builder.slot[35].address[5]``. The base block therefore already missed
+here, and the ECO's repair, which reported no hold miss at FF left after it,
+did not see these four endpoints. Why its session timed them otherwise was
+not traced in this session. The ECO's route
 stopped three times on DRT-1231, each time on a scan-enable pin (``SE``) of
 a kept register, and passed in its fourth session: 4,352 nets rerouted,
 53,659 of 53,871 kept wires equal, 72 min from repair to GDS.

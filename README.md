@@ -62,8 +62,8 @@ its cell area differs from the recorded one by more than 2% (`record`). Its
 view check found one figure 0.18 ps outside its 5 ps bound. The head keeps
 the upper clock buffers in `BUFx12f` and lets the leaves take up to 40 ps of
 slew (commit 652645b). Sign-off of its build gave SIGNOFF FAIL (27 passed):
-hold misses by 8.0 ps at FF on four texture-link inputs (`slack`), which the
-ECO's repair had at +8.4 ps before its route; its views are not committed
+hold misses by 8.0 ps at FF on four texture-link inputs (`slack`), already
+missed before the ECO, whose repair did not see them; its views are not committed
 (`rebuilt`); and its cell area and wire length are more than 2% under the
 recorded ones (`record`). Its power, placed cells and setup meet their goals,
 and its six pairs of timing models agree with the flat block within 5 ps.

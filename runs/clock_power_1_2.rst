@@ -358,14 +358,35 @@ read -8.4 ps on these four, and the flow repairs no hold after that. The capture
 that the session holds, and sign-off, one corner a session, names a
 different one at each corner (FF ``u_builder.line[1].slot[2].value[4]``, TT
 ``u_sequencer.queue[0].target[3]``, SS ``u_builder.slot[59].address[18]``).
-That choice does not explain the miss: one-off OpenSTA sessions (the flow's
-SDC, the flow's SPEF) read -7.97 ps on this path at FF with the fast corner
-alone, on the base block before the ECO as well as on the ECO block, and
--8.40 ps with both corners loaded on the ECO block, where the session chose
-``u_builder.slot[35].address[5]``. The base block therefore already missed
-here, and the ECO's repair, which reported no hold miss at FF left after it,
-did not see these four endpoints. Why its session timed them otherwise was
-not traced in this session. The ECO's route
+That choice explains the miss. One-off OpenSTA sessions with the flow's SDC
+and SPEF read this path at FF as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Corners loaded
+     - Reference register chosen
+     - Hold slack at FF (ps)
+   * - base block, before the ECO
+     - slow and fast, as the ECO's sessions
+     - ``u_builder.slot[23].address[12]``
+     - +18.43
+   * - base block, before the ECO
+     - fast alone, as sign-off
+     - ``u_builder.line[1].slot[2].value[4]``
+     - -7.97
+   * - ECO block
+     - slow and fast
+     - ``u_builder.slot[35].address[5]``
+     - -8.40
+
+The ECO's repair timed the port paths against a reference register that a
+two-corner session chooses, and sign-off times them against the one that each
+corner chooses alone, 26 ps apart at FF on this path. With the sized leaves
+no register lies near the mean at both corners, so the choice moves. The port
+paths need their hold repaired against sign-off's choice at each corner; that
+change was not made in this session. The ECO's route
 stopped three times on DRT-1231, each time on a scan-enable pin (``SE``) of
 a kept register, and passed in its fourth session: 4,352 nets rerouted,
 53,659 of 53,871 kept wires equal, 72 min from repair to GDS.

@@ -63,7 +63,9 @@ view check found one figure 0.18 ps outside its 5 ps bound. The head keeps
 the upper clock buffers in `BUFx12f` and lets the leaves take up to 40 ps of
 slew (commit 652645b). Sign-off of its build gave SIGNOFF FAIL (27 passed):
 hold misses by 8.0 ps at FF on four texture-link inputs (`slack`), already
-missed before the ECO, whose repair did not see them; its views are not committed
+missed before the ECO, whose two-corner sessions time the port budgets from
+another reference register than sign-off's one-corner sessions and saw
++18.4 ps there; its views are not committed
 (`rebuilt`); and its cell area and wire length are more than 2% under the
 recorded ones (`record`). Its power, placed cells and setup meet their goals,
 and its six pairs of timing models agree with the flat block within 5 ps.

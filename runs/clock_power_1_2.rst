@@ -385,8 +385,16 @@ The ECO's repair timed the port paths against a reference register that a
 two-corner session chooses, and sign-off times them against the one that each
 corner chooses alone, 26 ps apart at FF on this path. With the sized leaves
 no register lies near the mean at both corners, so the choice moves. The port
-paths need their hold repaired against sign-off's choice at each corner; that
-change was not made in this session. The ECO's route
+paths need their hold repaired against sign-off's choice at each corner. A
+trial in a one-off two-corner session took, for each loaded corner, the
+register nearest that corner's own mean (through the SDC helper's
+``::clock_arrival`` procedures) and added the ports' minimum delays from it:
+at FF it chose ``u_builder.slot[58].queue``, not sign-off's register, and the
+path kept +18.5 ps. The FF arrivals of a two-corner session therefore do not
+rank the registers as a session of the fast corner alone does, and the repair
+of the port paths has to run in a session that holds the fast corner alone.
+That change was not made in this session, and no flow file was changed for
+it. The ECO's route
 stopped three times on DRT-1231, each time on a scan-enable pin (``SE``) of
 a kept register, and passed in its fourth session: 4,352 nets rerouted,
 53,659 of 53,871 kept wires equal, 72 min from repair to GDS.

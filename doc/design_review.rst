@@ -351,7 +351,9 @@ mode changes and against the budgets.
      - The targets check reports the SLVT share.
      - ``make signoff-targets`` on the first full build of the 1.2 flow:
        9.4% before its ECO and 10.2% (5,720 of 56,347 cells) after it, against
-       8.9% at 1.0 (run record "First full build of the release 1.2 flow").
+       8.9% at 1.0 (run record "First full build of the release 1.2 flow");
+       9.7% (5,375 of 55,512) in the build of 652645b (run record "Clock power
+       of release 1.2").
    * - P6
      - The baselines were 1.0's figures, while 1.2 carries the 1.1 function,
        and the SRAMs' 44.36 mW hide changes in the 12.88 mW that the release

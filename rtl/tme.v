@@ -190,6 +190,7 @@ module tme #(
   wire [47:0]    next_line;
   wire [1:0]     queue_empty;
   wire [1:0]     writes_done;
+  wire [1:0]     expanding;
   wire [7:0]     head_context;
   wire [31:0]    head_target;
   wire [1:0]     reached;
@@ -227,6 +228,7 @@ module tme #(
     .next_line           (next_line),
     .queue_empty         (queue_empty),
     .writes_done         (writes_done),
+    .expanding           (expanding),
     .head_context        (head_context),
     .head_target         (head_target),
     .reached             (reached),
@@ -264,6 +266,7 @@ module tme #(
     .next_line           (next_line),
     .queue_empty         (queue_empty),
     .writes_done         (writes_done),
+    .expanding           (expanding),
     .wr_valid            (wr_valid),
     .wr_addr             (wr_addr),
     .wr_data             (wr_data),
@@ -350,7 +353,8 @@ module tme #(
   // invalidate broadcaster
   tme_broadcast u_broadcast (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (rst_n),
+    .core_rst_n          (core_rst_n),
     .hit_valid           (hit_valid),
     .hit_row             (hit_row),
     .hit_vector          (hit_vector),

@@ -3,6 +3,7 @@
 module tme_broadcast (
   input  wire           clk,
   input  wire           rst_n,
+  input  wire           core_rst_n,
 
   // sweep hits and fill-compare hits
   input  wire           hit_valid,
@@ -68,7 +69,7 @@ module tme_broadcast (
       end
 
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!core_rst_n) begin
           write_pointer <= 2'd0;
           read_pointer <= 2'd0;
           count <= 2'd0;
@@ -82,8 +83,10 @@ module tme_broadcast (
       end
 
       // register the link outputs
+      // They take the reset pin as well as the core reset, so that tex_inv_valid falls at
+      // the first edge of a core reset like every other valid and ready at the ports.
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || !core_rst_n) begin
           out_valid <= 1'b0;
           out_group <= 4'd0;
           out_mask <= 8'd0;

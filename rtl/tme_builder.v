@@ -25,6 +25,7 @@ module tme_builder (
   input  wire [47:0]  next_line,
   input  wire [1:0]   queue_empty,
   output wire [1:0]   writes_done,
+  output wire [1:0]   expanding,
 
   // write link
   output reg          wr_valid,
@@ -163,6 +164,7 @@ module tme_builder (
       wire next_same = next_mapping[q] & (next_base[28*q +: 28] == line_base[q]) &
                        (next_line[24*q +: 24] == line_tile[q]);
 
+      assign expanding[q] = ~idle;
       assign idle_close[q] = line_valid[q] & ~line_closing[q] & idle &
                              (~engine_enable | queue_empty[q] | (next_valid[q] & ~next_same));
     end
@@ -381,6 +383,10 @@ module tme_builder (
 
   wire out_load = ~wr_valid | wr_ready;
 
+  // The write bus keeps the last beat outside core reset: in a core reset the beats left
+  // in the drain buffer and the skid entry are dropped, not shown on the bus.
+  wire out_take = out_load & rst_n & core_rst_n;
+
   // drop wr_valid at the first edge of a core reset, like every other port
   always @(posedge clk) begin
     if (!rst_n || !core_rst_n) begin
@@ -405,13 +411,13 @@ module tme_builder (
   end
 
   always @(posedge clk) begin
-    if (out_load && skid_valid) begin
+    if (out_take && skid_valid) begin
       out_address <= skid_address;
       out_data <= skid_data;
       out_enable <= skid_enable;
       out_queue <= skid_queue;
       out_last <= skid_last;
-    end else if (out_load && push) begin
+    end else if (out_take && push) begin
       out_address <= beat_address;
       out_data <= beat_data;
       out_enable <= beat_enable;

@@ -38,6 +38,7 @@ module tme_sequencer (
   output wire [47:0]  next_line,
   output wire [1:0]   queue_empty,
   input  wire [1:0]   writes_done,
+  input  wire [1:0]   expanding,
 
   // fence tracker
   output wire [7:0]   head_context,
@@ -199,11 +200,15 @@ module tme_sequencer (
       wire passes_done = ~ranges_pending[q] & ~range_of_queue[q];
       wire immediate = ~head_work[q] & ~head_invalidate[q] & ~head_fence[q];
 
+      // A command that completes at once waits while the builder expands a command of
+      // its queue, so that the builder sees it at the last quad and closes the open line.
+      wire immediate_go = immediate & ~expanding[q];
+
       // Let a FENCE complete while the engine is disabled. It starts no work,
       // and a fence that waits when ENABLE drops must still be counted.
       assign can[q] = head_valid[q] & (
         (engine_enable & head_work[q] & builder_accept) |
-        (engine_enable & immediate) |
+        (engine_enable & immediate_go) |
         (engine_enable & head_invalidate[q] & ordered & ~range_valid) |
         (head_fence[q] & ordered & passes_done));
     end

@@ -7,14 +7,16 @@ set_thread_count $::env(NUM_CORES)
 set session_start [clock seconds]
 
 # Load the repaired block
+# The first route starts from the base block and the second, after the hold repair at FF
+# alone, from the routed ECO.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+read_db $::env(ECO_ROUTE_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # Route the nets whose pins changed and keep every other wire of the base block
 # Nothing in this session extracts parasitics, so the kept wires keep the router's patch shapes.
-set eco_route_base $::env(ECO_BASE)/6_final.odb
+set eco_route_base $::env(ECO_ROUTE_FROM)
 set eco_route_report $::env(REPORTS_DIR)/5_route_drc.rpt
 
 # Route the nets of kept pins without access again from the start
@@ -22,7 +24,7 @@ set eco_route_report $::env(REPORTS_DIR)/5_route_drc.rpt
 # (DRT-1231). A route started again in the same session keeps the markers of the stopped one,
 # which no iteration clears (858 markers on a trial of this ECO). Such a session therefore lists
 # the pins and stops, and the next session, started by make, reroutes their nets from the start.
-set eco_route_access_file $::env(RESULTS_DIR)/6_0_eco_access_pins.txt
+set eco_route_access_file $::env(ECO_ROUTE_ACCESS)
 # The nets of the cells within 1 um of a new or moved cell are routed again as well.
 set eco_route_neighbour 1.0
 set eco_route_nets {}
@@ -66,5 +68,5 @@ if {[llength $faults]} {
   write_db $::env(RESULTS_DIR)/6_1_eco_failed.odb
   error "eco: [join $faults {, }]"
 }
-write_db $::env(RESULTS_DIR)/6_1_eco_routed.odb
-puts "eco: routed ECO written to $::env(RESULTS_DIR)/6_1_eco_routed.odb"
+write_db $::env(ECO_ROUTE_OUTPUT)
+puts "eco: routed ECO written to $::env(ECO_ROUTE_OUTPUT)"

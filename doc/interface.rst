@@ -235,8 +235,9 @@ Clocks at the ports
 
 ``clk`` has a period of 1.176 ns. ``cfg_clk`` is made inside the block and is
 not a port. It rises on the ``clk`` rising edge that ends each core cycle in
-which ``cfg_phase`` is high. ``cfg_phase`` is 0 while ``rst_n`` is low and in
-the first cycle after its release, and then toggles in each cycle.
+which ``cfg_phase`` is high. ``cfg_phase`` is 0 from the first ``clk`` edge
+with ``rst_n`` low and is first high in the cycle after the first edge with
+``rst_n`` high. It then toggles in each cycle.
 
 The AXI4-Lite ports are sampled and driven on ``cfg_clk`` edges only. In a
 testbench that has only ``clk``, you change the AXI inputs after a ``clk`` edge
@@ -248,11 +249,15 @@ Command link
 
 A command is taken at a rising edge of ``clk`` with ``cmd_valid`` and
 ``cmd_ready`` both high, and goes to the queue that ``cmd_queue`` selects. The
-sender holds the command until it is taken. Each queue holds 256 commands.
-There is one ``cmd_ready`` for both queues, so it falls whenever either queue
-is close to full, and a full queue also holds back commands for the other
-queue. ``cmd_ready`` is low while ``rst_n`` is low. The queues keep taking
+sender holds the command until it is taken. Each queue holds 257 commands,
+256 in its memory and one at its head. ``cmd_ready`` is high only while both
+queues have room for one more command besides those already taken. There is
+one ``cmd_ready`` for both queues, so a full queue also holds back commands
+for the other queue. ``cmd_ready`` falls at the first edge with ``rst_n`` low
+and rises again at the first edge with ``rst_n`` high. The queues keep taking
 commands while ``CONTROL.ENABLE`` is 0 and hold them until it is set.
+A FENCE is not held. It completes once its conditions hold, also while
+``ENABLE`` is 0.
 
 Command word
 ------------
@@ -310,8 +315,8 @@ An INVALIDATE whose upper tile is below its lower tile matches nothing but
 still takes a pass.
 
 The sequencer dispatches commands from the head of each queue and arbitrates
-round-robin between the two queues at command boundaries. A command is
-dispatched only while ``CONTROL.ENABLE`` is 1.
+round-robin between the two queues at command boundaries. A command other
+than a FENCE is dispatched only while ``CONTROL.ENABLE`` is 1.
 
 PTEs and addresses
 ==================
@@ -356,8 +361,9 @@ Handshake
 
 A beat is taken at a rising edge with ``wr_valid`` and ``wr_ready`` both high.
 Once ``wr_valid`` is high, ``wr_addr``, ``wr_data`` and ``wr_be`` hold until the
-beat is taken. While ``wr_valid`` is low they keep the values of the last cycle
-outside core reset, so the 256-bit bus toggles only when a new beat is offered.
+beat is taken. While ``wr_valid`` is low they keep the last beat offered
+outside core reset, and a core reset does not change them, so the 256-bit bus
+toggles only when a new beat is offered.
 ``wr_valid`` never depends on ``wr_ready`` in the same cycle.
 The only exception is ``rst_n``, which drops a beat that has not been taken.
 
@@ -369,8 +375,11 @@ queue into the same line (same page-table base and same ``tile[26:3]``) are
 merged into it, and a later PTE for a tile replaces the earlier one. The open
 line of a queue closes when the next command of that queue is not a MAP or
 UNMAP into the same line, when that queue holds no waiting command, or when
-``CONTROL.ENABLE`` is 0. In the last case the sequencer stops at the next
-command boundary and every open line is closed at once.
+``CONTROL.ENABLE`` is 0. In the last case no further MAP or UNMAP is
+dispatched, and every open line is closed at once. A command that completes at
+once (a bad opcode, or a MAP or UNMAP of count 0) is held at the head of its
+queue while a MAP or UNMAP of that queue is still being expanded, so the rule
+above sees it as the next command.
 
 A closed line is sent as its low beat and then its high beat. A beat whose
 byte enables are all zero is never sent. For example, a MAP of 12 tiles from
@@ -416,10 +425,10 @@ A report of link ``c`` is taken at a rising edge with ``tex_rpt_valid[c]`` and
 longer holds that entry, and its tag field is ignored. Reports of one link are
 applied in the order in which they were taken.
 
-``tex_rpt_ready[c]`` is low while ``rst_n`` is low, during the clear walk,
-while a pass is waiting to start, when the report queue of the link is full,
-and while invalidates waiting for the link could overflow. It may also be low
-for other short periods.
+``tex_rpt_ready[c]`` is low from the first edge with ``rst_n`` low to the end
+of the clear walk, while a pass is waiting to start, when the report queue of
+the link is full, and while invalidates waiting for the link could overflow.
+It may also be low for other short periods.
 
 Invalidates
 -----------
@@ -465,9 +474,10 @@ target ``t`` is dispatched only when every PTE write of earlier commands of
 Its range then waits for a pass, and later commands of ``q`` may be
 dispatched, except that a FENCE waits for the pass.
 
-A pass takes up to ``RANGES_PER_PASS`` waiting ranges (a parameter of ``tme``
-from 1 to 4, default 1). It takes the oldest first within each queue and
-alternates which queue is served first. While the pass waits to start, reports
+A pass loads as soon as a range waits and no other pass runs. It takes up to
+``RANGES_PER_PASS`` ranges (a parameter of ``tme`` from 1 to 4, default 1),
+oldest first, from the queue served first and then from the other. The queue
+served first alternates at every pass. While the pass waits to start, reports
 are not taken. The pass then reads rows 0 to 63, one row a cycle when no report
 contends. A stored tag hits a range when it is valid, its context equals the
 range context, and lower <= tile <= upper.
@@ -495,11 +505,12 @@ has left the port. Each of its ranges is then complete. ``STATUS.PASS_ACTIVE``
 is high while a pass runs.
 
 A pass completes within 256 cycles of its start, which covers the report drain,
-the sweep under full report load and the last invalidates. Because the first
-queue alternates, a waiting range is taken by the first or the second pass that
-starts after it, however many ranges the other queue holds. An INVALIDATE
-whose earlier writes have been taken and whose retire target is reached
-therefore completes within 800 cycles of being taken.
+the sweep under full report load and the last invalidates. Because the queue
+served first alternates, the oldest waiting range of a queue is taken by the
+first or the second pass that starts after it, however many ranges the other
+queue holds. An INVALIDATE whose earlier writes have been taken, whose retire
+target is reached and whose queue has no earlier range still waiting therefore
+completes within 800 cycles of being taken.
 
 Fences and retire counters
 ==========================
@@ -687,7 +698,9 @@ other time.
 ``rst_n`` alone:
 
 * ``cmd_ready``, ``tex_rpt_ready``, ``wr_valid`` and ``tex_inv_valid`` are
-  low, and ``cfg_phase`` is 0, so ``cfg_clk`` stops.
+  low, and ``cfg_phase`` is 0, so ``cfg_clk`` stops. They fall at the first
+  ``clk`` edge with ``rst_n`` low, because they are registered, and a command
+  or report taken at that edge is cleared with the queues.
 * The command queues, any command in progress, open lines, undelivered beats,
   pending ranges, the pass and ``FENCE_COUNT`` are cleared, and
   ``STATUS.BAD_OPCODE`` is cleared.
@@ -706,16 +719,17 @@ other time.
 * ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
   ``cfg_rvalid`` are low, so a transaction in flight is dropped. The partition
   AXI master must be reset with it.
-* ``CONTROL``, ``FENCE_ACK`` and ``PT_BASE`` return to 0. The sequencer then
-  stops at the next command boundary, every open line is closed, and work
-  already dispatched completes with the base it captured.
+* ``CONTROL``, ``FENCE_ACK`` and ``PT_BASE`` return to 0. From the next
+  command boundary the sequencer then holds every command other than a FENCE,
+  every open line is closed, and work already dispatched completes with the
+  base it captured.
 * Fences that complete during the reset are counted in ``FENCE_COUNT``.
 
 At power-up you assert both resets, release ``rst_n`` first, and keep
-``cfg_rst_n`` low for at least two ``cfg_clk`` edges after that. The
-configuration outputs are unknown until the first of these edges. You then
-release ``cfg_rst_n``, write ``RETIRE_CLEAR`` with 0xFFFF, write ``PT_BASE``
-and set ``CONTROL.ENABLE``.
+``cfg_rst_n`` low for at least two ``cfg_clk`` edges after that. ``cfg_irq``
+is unknown until the second of these edges, and the other configuration
+outputs until the first. You then release ``cfg_rst_n``, write
+``RETIRE_CLEAR`` with 0xFFFF, write ``PT_BASE`` and set ``CONTROL.ENABLE``.
 
 Where requests meet
 ===================
@@ -781,7 +795,8 @@ Where requests meet
      - No pass runs during the walk.
    * - One pass
      - Ranges of both queues
-     - Taken oldest first within each queue, alternating the first queue.
+     - Oldest first, from the queue served first and then from the other. The
+       queue served first alternates at every pass.
    * - One retire counter
      - Several links retire the context in one cycle
      - Each retire counts.

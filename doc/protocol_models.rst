@@ -352,9 +352,8 @@ the interface or block specification.
    * - Every core reset
      - All runs
      - ``cmd_ready`` must be high in the first cycle in which ``cfg_phase`` is
-       high after ``rst_n`` is released. The interface keeps only
-       ``cfg_phase`` at its reset level for a cycle after release, and both
-       queues are empty then.
+       high after ``rst_n`` is released. Both rise at the first ``clk`` edge
+       with ``rst_n`` high, and both queues are empty then.
    * - Empty MAP into another line between two MAPs into one line
      - ``+test=registers``
      - With the engine disabled, you queue a MAP of tile 4096, a MAP of count

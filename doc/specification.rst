@@ -171,8 +171,8 @@ closed when one of the following holds:
 
 * the next command of that queue is not a MAP or UNMAP into the same line,
 * that queue is empty,
-* the engine-enable bit (``CONTROL.ENABLE``) is 0 and the sequencer has
-  stopped, in which case every open line is closed at once.
+* the engine-enable bit (``CONTROL.ENABLE``) is 0, in which case no further
+  MAP or UNMAP is dispatched and every open line is closed at once.
 
 The third rule was added after the second review of the plan. Without it, a
 dispatched PTE could wait in an open line for as long as the engine stays
@@ -189,12 +189,13 @@ earlier commands of ``q`` has been accepted on the write link and the retire
 counter of its context has reached the target. Its range then enters the range
 queue of ``q``, and later commands of ``q`` may be dispatched.
 
-A pass loads its ranges when it stops report intake, up to
-``RANGES_PER_PASS`` of them, oldest first within each range queue and
-alternating which queue is served first. A range that arrives later waits for
-the next pass. The pass starts once every report already accepted has been
-written to its bank. A tag hits when it is valid, its context equals the range
-context and its tile lies within the bounds.
+A pass loads its ranges as soon as a range waits and no other pass runs, and
+stops report intake from then until it starts. It takes up to
+``RANGES_PER_PASS`` ranges, oldest first, from the range queue served first and
+then from the other. The queue served first alternates at every pass. A range
+that arrives later waits for the next pass. The pass starts once every report
+already accepted has been written to its bank. A tag hits when it is valid, its
+context equals the range context and its tile lies within the bounds.
 
 A pass is active from its start through the cycle of its last row read. Every
 fill that a link accepts in that time is compared with the ranges of the pass
@@ -292,27 +293,30 @@ Both resets are synchronous and active low.
 
 ``rst_n`` resets the core domain. It clears the command queues, the sequencer,
 the builder lines, the drain buffer, the pass state and the fence counts, and
-holds ``cmd_ready`` and ``tex_rpt_ready`` low. While it is low, ``cfg_phase``
-is held at 0, so ``cfg_clk`` stops and the configuration domain keeps its
-state. An AXI4-Lite transaction in flight pauses and completes after release,
-because the master advances only on ``cfg_clk`` edges. The retire counters
-and their input registers are not reset. After release, the shadow store is
-cleared by a walk of 64 cycles over all four banks. Each row cleared sends its
-four links an invalidate with a full mask, so the texture caches are flushed to
-match the empty store. ``tex_rpt_ready`` stays low until the walk ends, and no
-pass can start before it.
+holds ``cmd_ready``, ``tex_rpt_ready``, ``wr_valid`` and ``tex_inv_valid``
+low. While it is low, ``cfg_phase`` is held at 0, so ``cfg_clk`` stops and the
+configuration domain keeps its state. An AXI4-Lite transaction in flight pauses
+and completes after release, because the master advances only on ``cfg_clk``
+edges. The retire counters and their input registers are not reset. After
+release, the shadow store is cleared by a walk of 64 cycles over all four
+banks. Each row cleared sends its four links an invalidate with a full mask, so
+the texture caches are flushed to match the empty store. ``tex_rpt_ready``
+stays low until the walk ends, and no pass can start before it.
 
 ``cfg_rst_n`` resets only the configuration domain, on ``cfg_clk`` edges. It
 must stay low for at least two ``cfg_clk`` edges while ``rst_n`` is high.
-``CONTROL.ENABLE`` then reads 0, so the sequencer stops at the next command
-boundary, every open line is closed, and work already dispatched completes.
-Page-table bases return to 0, but dispatched commands keep the base they
-captured, and fence completions during the reset are still counted.
+``CONTROL.ENABLE`` then reads 0, so from the next command boundary the
+sequencer holds every command other than a FENCE, every open line is closed,
+and work already dispatched completes. Page-table bases return to 0, but
+dispatched commands keep the base they captured, and fence completions during
+the reset are still counted.
 
 At power-up you assert both resets, release ``rst_n`` first, and keep
-``cfg_rst_n`` low for at least two ``cfg_clk`` edges after that. The
-configuration registers hold unknown values until the first of these edges,
-because ``cfg_clk`` does not run while ``rst_n`` is low.
+``cfg_rst_n`` low for at least two ``cfg_clk`` edges after that, because
+``cfg_clk`` does not run while ``rst_n`` is low. The configuration registers
+and ``cfg_irq`` are reset from a registered copy of ``cfg_rst_n``, so they are
+unknown until the second of these edges, and the other configuration outputs
+until the first.
 
 No port accepts a transfer while the logic behind it is in reset. The retire
 inputs have no handshake and are counted in every cycle.

@@ -363,3 +363,60 @@ mode changes and against the budgets.
        on 1.2, with logic and clock power without the SRAMs beside the total.
      - Run record "Release 1.1 measured as release 1.2 is measured"; the 1.2
        side comes from the release run, not yet made.
+
+Port-rule review
+================
+
+The report "tex_inv_valid and the write bus in the first cycles of a core
+reset, and a line left open across a command that completes at once" named
+three places where the RTL broke a rule that the interface specification
+states for its ports. They are mended in one RTL change after freeze, whose
+reason is that report, and the testbench now holds each rule at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - ``tex_inv_valid`` stays high for one cycle after the first edge of a
+       core reset, because the link output registers of ``tme_broadcast``
+       reset from the registered copy of ``rst_n``. A partition that relies
+       on the reset rule of the ports takes an invalidate of a dropped sweep
+       or clear walk.
+     - serious
+     - The link output registers reset while either ``rst_n`` or its core
+       copy is low, so they clear at the first edge and the clear walk after
+       release is unchanged.
+     - ``+test=core_reset``, case "tex_inv_valid low from the first edge of
+       core reset": seven resets, each in a cycle that shows an invalidate
+       (four in the clear walk, three in passes), and a monitor in every run.
+   * - F2
+     - In a core reset the write bus steps on to later beats of the dropped
+       stream while ``wr_valid`` is low, because the output register of
+       ``tme_builder`` loads whenever ``wr_valid`` is low and the beat source
+       resets one cycle after the pin.
+     - minor
+     - The output register loads only while ``rst_n`` and its core copy are
+       both high, so the bus keeps the last beat offered outside core reset.
+     - ``+test=core_reset``, case "write bus held through core reset": 20
+       resets, each on an offered beat with more beats due. The payload
+       monitor of every run now holds the bus in core reset too.
+   * - F3
+     - A bad opcode or a MAP or UNMAP of count 0 behind a long MAP of the same
+       queue completes while the builder still expands that MAP. The builder
+       decides at the last quad from the head it sees then, so the line stays
+       open, and a later MAP into it merges PTEs across the command that
+       should have closed it.
+     - serious
+     - ``tme_sequencer`` holds such a command at the head while
+       ``tme_builder`` expands a command of its queue (``expanding``), so the
+       builder sees it at the last quad and closes the line.
+     - ``+test=registers``, eight variants (both queues, a bad opcode or an
+       empty MAP into another line, the engine enabled before or after the
+       commands are queued): two beats to the line, in order. The reference
+       model now keeps writes of one open line apart from those of the next.

@@ -370,8 +370,8 @@ the interface or block specification.
        row 63 invalidate of every pass.
    * - Payload between beats
      - All runs
-     - Outside core reset, ``wr_addr``, ``wr_data`` and ``wr_be`` must not
-       change in a cycle with ``wr_valid`` low. A mutant with ``push`` stuck
+     - ``wr_addr``, ``wr_data`` and ``wr_be`` must not change in a cycle with
+       ``wr_valid`` low, also in core reset. A mutant with ``push`` stuck
        at 1 in the load condition of the write-link output register
        (``tme_builder``) loads that register whenever it is free, so after a
        MAP of tile 4096 alone it shows the odd address of the empty high beat

@@ -37,6 +37,7 @@ package tme_model_pkg;
     longint unsigned address;
     longint unsigned value;
     int command;
+    int segment;
     bit removed;
     longint accepted_cycle;
   } pte_write_t;
@@ -133,6 +134,12 @@ package tme_model_pkg;
     int beats;
     longint ptes_written;
 
+    // Writes of one segment went to one open line and may merge in a beat. A new
+    // segment starts wherever the line rules close the open line.
+    int segment [2];
+    bit line_open [2];
+    longint unsigned open_line [2];
+
     // commands, passes and fences
     int commands [2];
     invalidate_t invalidates [$];
@@ -179,6 +186,9 @@ package tme_model_pkg;
         write_head[q] = 0;
         write_next[q] = 0;
         popped_max_cycle[q] = 0;
+        segment[q] = 0;
+        line_open[q] = 0;
+        open_line[q] = 0;
         commands[q] = 0;
         fences_issued[q] = 0;
         fences_seen[q] = 0;
@@ -222,6 +232,11 @@ package tme_model_pkg;
       return (longint'(queue) << 48) | address;
     endfunction
 
+    // A line of the builder is named by its page-table base and tile[26:3].
+    function longint unsigned line_name(bit [27:0] base, bit [26:0] tile);
+      return {base, tile[26:3]};
+    endfunction
+
     // Command link
 
     function void command(int queue, bit [127:0] word);
@@ -239,6 +254,12 @@ package tme_model_pkg;
       context_id = word[7:4];
       count = word[31:16];
 
+      // close the open line unless this command names it
+      if (opcode != OP_MAP && opcode != OP_UNMAP)
+        line_open[queue] = 0;
+      else if (count == 0 && line_name(dispatch_base[context_id], word[58:32]) != open_line[queue])
+        line_open[queue] = 0;
+
       // expand MAP and UNMAP
       if (opcode == OP_MAP || opcode == OP_UNMAP) begin
         for (int i = 0; i < count; i++) begin
@@ -246,7 +267,7 @@ package tme_model_pkg;
           physical = word[95:64] + i;
           address = pte_address(dispatch_base[context_id], tile);
           value = (opcode == OP_MAP) ? {16'h0000, physical, 8'h00, word[14:8], 1'b1} : 64'h0;
-          add_write(queue, address, value);
+          add_write(queue, address, value, line_name(dispatch_base[context_id], tile));
         end
       end
 
@@ -312,11 +333,18 @@ package tme_model_pkg;
              fences_seen[0] == fences_issued[0] && fences_seen[1] == fences_issued[1];
     endfunction
 
-    function void add_write(int queue, longint unsigned address, longint unsigned value);
+    function void add_write(int queue, longint unsigned address, longint unsigned value,
+                            longint unsigned line);
       pte_write_t entry;
+      if (!line_open[queue] || open_line[queue] != line) begin
+        segment[queue]++;
+        line_open[queue] = 1;
+        open_line[queue] = line;
+      end
       entry.address = address;
       entry.value = value;
       entry.command = commands[queue];
+      entry.segment = segment[queue];
       entry.removed = 0;
       entry.accepted_cycle = -1;
       writes[queue].push_back(entry);
@@ -433,11 +461,24 @@ package tme_model_pkg;
       end
       serial = serials[position];
 
+      // an earlier write skipped here must have shared the open line
+      for (int i = 0; i < position; i++) begin
+        pte_write_t earlier;
+        earlier = writes[queue][serials[i] - write_head[queue]];
+        if (earlier.segment != writes[queue][serial - write_head[queue]].segment) begin
+          fail($sformatf("PTE 0x%016h at 0x%010h (queue %0d, command %0d) sent in place of 0x%016h of command %0d, whose line had closed",
+                         value, address, queue, writes[queue][serial - write_head[queue]].command, earlier.value,
+                         earlier.command));
+          break;
+        end
+      end
+
       // take later equal writes that can only have merged into the same line
       while (position + 1 < serials.size()) begin
         int next;
         next = serials[position + 1];
-        if (writes[queue][next - write_head[queue]].value != value)
+        if (writes[queue][next - write_head[queue]].value != value ||
+            writes[queue][next - write_head[queue]].segment != writes[queue][serial - write_head[queue]].segment)
           break;
         merged = 1;
         for (int s = serial + 1; s < next; s++)
@@ -705,6 +746,7 @@ package tme_model_pkg;
         end
         writes[q].delete();
         write_head[q] = write_next[q];
+        line_open[q] = 0;
         fences[q].delete();
         fences_issued[q] = 0;
         fences_seen[q] = 0;

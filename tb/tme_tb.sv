@@ -149,6 +149,7 @@ module tme_tb;
   typedef struct {
     longint cycle;
     bit [34:0] address;
+    bit [255:0] data;
     bit [31:0] enables;
   } beat_record_t;
   beat_record_t beat_log [$];
@@ -160,6 +161,7 @@ module tme_tb;
   bit [34:0] idle_address;
   bit [255:0] idle_data;
   bit [31:0] idle_enables;
+  longint beat_resets = 0;
 
   typedef struct {
     longint cycle;
@@ -184,6 +186,7 @@ module tme_tb;
   bit cfg_reset_before = 0;
   bit [15:0] walk_groups [LINKS];
   bit [15:0] walk_pending = 0;
+  longint invalidate_resets = 0;
   int walks_checked = 0;
   longint walk_end_cycle = 0;
   longint report_stalls = 0;
@@ -233,6 +236,7 @@ module tme_tb;
 
   function automatic void sample_ports();
     bit cfg_edge;
+    int writes_due;
     cfg_edge = (cfg_phase === 1'b1);
     sampled_phase = cfg_edge;
     sampled_irq = (cfg_irq === 1'b1);
@@ -252,6 +256,12 @@ module tme_tb;
       if (cfg_phase !== 1'b0)
         fail("cfg_phase high in core reset");
     end
+
+    // invalidates after an edge with rst_n low
+    if (reset_before && tex_inv_valid !== 16'h0)
+      fail($sformatf("tex_inv_valid %h in the cycle after an edge with rst_n low", tex_inv_valid));
+    if (powered && !rst_n && !reset_before && tex_inv_valid !== 16'h0)
+      invalidate_resets++;
 
     // divider phase after release
     if (rst_n && powered) begin
@@ -289,21 +299,28 @@ module tme_tb;
     end
     wait_for_beat = 0;
 
-    // payload between beats
-    if (powered && rst_n && reset_before == 0 && idle_known && wr_valid === 1'b0 &&
+    // payload between beats, in core reset too
+    if (powered && idle_known && wr_valid === 1'b0 &&
         (wr_addr !== idle_address || wr_data !== idle_data || wr_be !== idle_enables))
-      fail($sformatf("write payload changed with wr_valid low (address 0x%09h to 0x%09h, enables %08h to %08h)",
-                     idle_address, wr_addr, idle_enables, wr_be));
-    idle_known = powered && rst_n;
+      fail($sformatf("write payload changed with wr_valid low (address 0x%09h to 0x%09h, enables %08h to %08h, rst_n %b)",
+                     idle_address, wr_addr, idle_enables, wr_be, rst_n));
+    idle_known = powered;
     idle_address = wr_addr;
     idle_data = wr_data;
     idle_enables = wr_be;
+
+    // count resets that cut a stream of beats
+    writes_due = model.writes_pending(0) + model.writes_pending(1);
+    if (powered && !rst_n && !reset_before && wr_valid === 1'b1 && writes_due > 4)
+      beat_resets++;
+
     if (powered && wr_valid === 1'b1) begin
       if (wr_ready) begin
         beat_record_t record;
         model.beat(wr_addr, wr_data, wr_be);
         record.cycle = cycle;
         record.address = wr_addr;
+        record.data = wr_data;
         record.enables = wr_be;
         beat_log.push_back(record);
       end
@@ -645,6 +662,12 @@ module tme_tb;
     return word;
   endfunction
 
+  function automatic bit [63:0] map_pte(bit [127:0] word, int index);
+    bit [31:0] physical;
+    physical = word[95:64] + index;
+    return {16'h0000, physical, 8'h00, word[14:8], 1'b1};
+  endfunction
+
   function automatic bit [127:0] unmap_command(int context_id, int first, int count);
     return command_word(OP_UNMAP, context_id, count, first, 0, 0, 0, filler());
   endfunction
@@ -825,6 +848,26 @@ module tme_tb;
     wait_cycles(length);
     rst_request = 1;
     wait_cycles(1);
+  endtask
+
+  // Look at the outputs just after an edge, before the drivers act, so that rst_n
+  // falls in the first cycle that shows an invalidate or a beat.
+  task automatic reset_when_shown(bit beat, int length, int limit, string what);
+    int waited;
+    bit shown;
+    waited = 0;
+    shown = 0;
+    while (!shown && waited < limit) begin
+      @(tick);
+      #(period_ns * 0.1);
+      shown = beat ? wr_valid === 1'b1 : tex_inv_valid !== 16'h0;
+      waited++;
+    end
+    if (!shown) begin
+      fail($sformatf("%s: nothing shown to reset on in %0d cycles", what, limit));
+      return;
+    end
+    core_reset_pulse(length);
   endtask
 
   task automatic cfg_reset_pulse(int edges);
@@ -1062,6 +1105,7 @@ module tme_tb;
     bit [31:0] data;
     bit [15:0] earlier;
     int fences;
+    longint landed;
 
     case_begin("R7 write response pending across core reset");
     axi.hold_response = 1;
@@ -1183,6 +1227,65 @@ module tme_tb;
     reg_expect(REG_STATUS, 32'h0, 32'h1F, "STATUS idle after core reset in traffic");
     fences = model.fences_seen[0];
     reg_expect(REG_FENCE_COUNT_GFX, fences, 32'hFFFF, "fence count after core reset");
+    case_end();
+
+    case_begin("tex_inv_valid low from the first edge of core reset");
+    landed = invalidate_resets;
+
+    // resets in the clear walk
+    for (int i = 0; i < 4; i++) begin
+      core_reset_pulse(4);
+      wait_cycles(4 + 17 * i);
+      reset_when_shown(0, 2 + i % 3, 200, "clear walk");
+      $display("[%0d] reset landed in the clear walk", cycle);
+      wait_walk();
+    end
+
+    // resets in passes that hit every link
+    for (int i = 0; i < 3; i++) begin
+      for (int c = 0; c < LINKS; c++)
+        for (int g = 0; g < 16; g++)
+          links[c].script_fill(8 * g + (c + g + i) % 8, 6, 8 + (c + g) % 5);
+      wait_reports();
+      send(i % 2, invalidate_command(6, 0, 100, retired(6)));
+      wait_sent();
+      wait_cycles(8 + 24 * i);
+      reset_when_shown(0, 2 + i, 400, "pass");
+      $display("[%0d] reset landed in a pass of queue %0d", cycle, i % 2);
+      wait_walk();
+    end
+    landed = invalidate_resets - landed;
+    $display("[%0d] %0d core resets started with tex_inv_valid nonzero", cycle, landed);
+    if (landed < 7)
+      fail($sformatf("%0d of 7 core resets started with tex_inv_valid nonzero", landed));
+    case_end();
+
+    case_begin("write bus held through core reset");
+    landed = beat_resets;
+    write_mode = WRITE_RANDOM;
+    write_ready_percent = 50;
+    for (int round = 0; round < 20; round++) begin
+      int goal;
+      int waited;
+      goal = model.beats + 4 + $urandom % 48;
+      for (int i = 0; i < 8; i++)
+        send(round % 2, map_command(5, 16384 + 512 * round + 64 * i, 64));
+      wait_sent();
+      waited = 0;
+      while (model.beats < goal && waited < 2000) begin
+        @(tick);
+        waited++;
+      end
+      reset_when_shown(1, 1 + $urandom % 6, 200, "beat stream");
+      wait_walk();
+      if (round % 5 == 4)
+        $display("[%0d] write bus: %0d resets, %0d beats", cycle, round + 1, model.beats);
+    end
+    write_mode = WRITE_HIGH;
+    landed = beat_resets - landed;
+    $display("[%0d] %0d core resets started on an offered beat with more beats due", cycle, landed);
+    if (landed < 20)
+      fail($sformatf("%0d of 20 core resets started on an offered beat with more beats due", landed));
     case_end();
   endtask
 
@@ -1932,6 +2035,71 @@ module tme_tb;
         fail($sformatf("queue %0d: beats at 0x%09h and 0x%09h with enables %08h and %08h", queue,
                        beat_log[mark].address, beat_log[mark + 1].address, beat_log[mark].enables,
                        beat_log[mark + 1].enables));
+    end
+    case_end();
+
+    // Command 2 names no line or another line, so the line of command 1 closes before command 3.
+    case_begin("command completing at once after a MAP that ends inside a line");
+    for (int variant = 0; variant < 8; variant++) begin
+      int queue;
+      bit empty_map;
+      bit enable_later;
+      int first;
+      int mark;
+      bit [127:0] long_map;
+      bit [127:0] short_map;
+      bit [34:0] address;
+      bit [255:0] first_data;
+      bit [255:0] second_data;
+      beat_record_t found [$];
+      string what;
+      queue = variant % 2;
+      empty_map = variant[1];
+      enable_later = variant[2];
+      first = 12288 + 64 * variant;
+      what = $sformatf("queue %0d, bad opcode", queue);
+      if (empty_map)
+        what = $sformatf("queue %0d, empty MAP", queue);
+      if (enable_later)
+        what = {what, ", enabled after queueing"};
+
+      // queue the commands back to back
+      long_map = command_word(OP_MAP, 1, 19, first - 16, physical_next, 0, $urandom, filler());
+      short_map = command_word(OP_MAP, 1, 4, first, physical_next + 32, 0, $urandom, filler());
+      physical_next += 64;
+      if (enable_later)
+        reg_write(REG_CONTROL, 3'b110);
+      mark = beat_log.size();
+      send(queue, long_map);
+      send(queue, empty_map ? map_command(1, first + 8, 0) : bad_command());
+      send(queue, short_map);
+      send(queue, fence_command(1, retired(1)));
+      wait_sent();
+      if (enable_later)
+        reg_write(REG_CONTROL, 3'b111);
+      wait_issued_fences(queue, 2000, what);
+
+      // both beats to the low half of the line of the first tile
+      address = model.pte_address(base_of(1), first) >> 5;
+      for (int i = mark; i < beat_log.size(); i++)
+        if (beat_log[i].address == address)
+          found.push_back(beat_log[i]);
+      first_data = 0;
+      second_data = 0;
+      for (int s = 0; s < 4; s++) begin
+        if (s < 3)
+          first_data[64*s +: 64] = map_pte(long_map, 16 + s);
+        second_data[64*s +: 64] = map_pte(short_map, s);
+      end
+      $display("[%0d] %s: %0d beats at 0x%09h", cycle, what, found.size(), address);
+      if (found.size() != 2)
+        fail($sformatf("%s: %0d beats at 0x%09h, expected 2", what, found.size(), address));
+      else if (found[0].enables != 32'h00FF_FFFF || found[0].data != first_data)
+        fail($sformatf("%s: first beat at 0x%09h has enables %08h and data %064h, expected 00ffffff and %064h",
+                       what, address, found[0].enables, found[0].data, first_data));
+      else if (found[1].enables != 32'hFFFF_FFFF || found[1].data != second_data)
+        fail($sformatf("%s: second beat at 0x%09h has enables %08h and data %064h, expected ffffffff and %064h",
+                       what, address, found[1].enables, found[1].data, second_data));
     end
     case_end();
 

@@ -10,23 +10,24 @@ set start [clock seconds]
 # loaded. The repair session loads SS and FF together and chose another register than
 # sign-off, which times each corner alone, so its port hold read up to 26 ps better than
 # sign-off's at FF. This session therefore loads the fast corner alone, as sign-off does.
-set corner $::env(CORNERS)
+# read_liberty.tcl unsets its own variable corner, so the name here differs.
+set ::hold_corner $::env(CORNERS)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ROUTED)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells [lmap cell $::env(HOLD_CELLS) {string cat */ $cell}]]
 set block [ord::get_db_block]
-puts "eco_hold: [llength [$block getInsts]] instances read from $::env(ECO_ROUTED), corner $corner"
+puts "eco_hold: [llength [$block getInsts]] instances read from $::env(ECO_ROUTED), corner $::hold_corner"
 
 # Extract the routed block
 # Extraction rewrites the kept wires, and the incremental route copies them back from the
 # routed ECO.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/eco_hold_$corner.spef
+set spef $::env(OBJECTS_DIR)/eco_hold_$::hold_corner.spef
 write_spef $spef
-read_spef -corner $corner $spef
+read_spef -corner $::hold_corner $spef
 
 # Read the flow SDC and time the AXI inputs from clk as well, as the repair session does
 set ::clock_tree_built 1
@@ -41,8 +42,8 @@ proc report_hold {stage} {
       set_case_analysis $value [get_ports scan_en]
     }
     set count [llength [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
-    puts [format "eco_hold: %-6s %-4s %s hold WNS %7.1f ps  %4d endpoints below 0" $stage $label $::corner \
-      [expr {[sta::worst_slack_scene $::corner min] * 1e12}] $count]
+    puts [format "eco_hold: %-6s %-4s %s hold WNS %7.1f ps  %4d endpoints below 0" $stage $label $::hold_corner \
+      [expr {[sta::worst_slack_scene $::hold_corner min] * 1e12}] $count]
     if {$value ne ""} {
       unset_case_analysis [get_ports scan_en]
     }

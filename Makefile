@@ -64,13 +64,13 @@ doc/images/tme_routed.png: $(BUILD)/flow/reports/asap7/tme/eco/6_final.png
 	magick $< -resize 800x -colors 64 -strip $@
 
 # Full sign-off from a clean checkout: every stage to GDS, the ECO on the routed block, the
-# hand-off views, then the sign-off command and beside it the project's own checks on the final layout
+# hand-off views, the sign-off command, then the project's own checks on the final layout
 # The views are made once the ECO has ended, since they name its files without a rule, and
 # their sessions run side by side on one thread each.
 FINAL_DIR     := $(BUILD)/flow/results/asap7/tme/eco
 VIEWS_JOBS    := 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := signoff-four-state signoff-scan-shift signoff-targets signoff-hold-cells check-views check-views-case \
+SIGNOFF_STEPS := signoff-run signoff-four-state signoff-scan-shift signoff-targets signoff-hold-cells check-views check-views-case \
   layout-bad-inputs
 
 .PHONY: signoff signoff-run signoff-four-state signoff-scan-shift signoff-targets signoff-hold-cells
@@ -102,14 +102,6 @@ signoff_steps = passed=0; failed=0; \
 	echo "$(1): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The sign-off command runs beside the project's checks, which print once it has ended
-SIGNOFF_CHECKS_LOG := $(SIGNOFF_OUT)/checks.log
-
 signoff: eco
 	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) views
-	@mkdir -p $(SIGNOFF_OUT); \
-	( $(call signoff_steps,signoff,$(SIGNOFF_CHECKS)) ) > $(SIGNOFF_CHECKS_LOG) 2>&1 & checks=$$!; \
-	$(call signoff_steps,signoff,signoff-run); run=$$?; \
-	wait $$checks; checked=$$?; \
-	echo "signoff: project checks run beside the sign-off command"; cat $(SIGNOFF_CHECKS_LOG); \
-	[ $$run -eq 0 ] && [ $$checked -eq 0 ]
+	@$(call signoff_steps,signoff,$(SIGNOFF_STEPS))

@@ -478,63 +478,69 @@ Release 1.2 builds the function of release 1.1 again on the same outline and
 pins, with the hold padding removed at its causes: a clock tree balanced level
 by level, ``cfg_clk`` placed near the core's median, four SRAMs clocked early
 where their inputs have setup to spare, and scan chains ordered by region. It
-is not released yet: no release run has been made, and ``views/`` still holds
-the models of release 1.0.1. The abstract keeps the outline and every pin's
-place, layer and order of release 1.1 (``make check-abstract-pins``).
+also carries the port-rule change of commit 59c64ba: ``tex_inv_valid`` falls at
+the first ``clk`` edge with ``rst_n`` low, the write bus keeps the last beat
+offered through a core reset, and a command that completes at once no longer
+leaves a line open (interface specification, Resets at the ports, Write link
+and Merging and closing). It is not released yet. ``views/`` holds the models
+of the head's layout (run record "Layout of the port-rule change"), not those
+of a release. The abstract keeps the outline and every pin's place, layer and
+order of release 1.1 (``make check-abstract-pins``).
 
 The clock arrivals at the port registers move, so the port timing moves with
 them (design review row P3). The mean arrival at each interface's port
-registers, release 1.1 against the latest development build of the 1.2 flow
-(run records "Release 1.1 measured as release 1.2 is measured" and "Clock
-power of release 1.2", build of 652645b), SS / FF:
+registers, release 1.1 against the head's layout (run records "Release 1.1
+measured as release 1.2 is measured" and "Layout of the port-rule change"),
+SS / FF:
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Release 1.1 (ps)
-     - 1.2 flow, build of 652645b (ps)
+     - Head's layout (ps)
      - Change (ps)
    * - command link (``clk``)
      - 273.0 / 176.8
-     - 294.0 / 191.2
-     - +21.0 / +14.4
+     - 266.5 / 171.2
+     - -6.5 / -5.6
    * - write link (``clk``)
      - 282.6 / 188.3
-     - 301.4 / 198.9
-     - +18.8 / +10.6
+     - 270.1 / 174.9
+     - -12.5 / -13.4
    * - texture links (``clk``)
      - 266.8 / 173.3
-     - 288.9 / 189.2
-     - +22.1 / +15.9
+     - 261.7 / 167.3
+     - -5.1 / -6.0
    * - AXI4-Lite (``cfg_clk``)
      - 348.5 / 228.3
-     - 317.6 / 203.0
-     - -30.9 / -25.3
+     - 299.7 / 192.8
+     - -48.8 / -35.5
    * - scan ports (``clk``)
      - 251.2 / 159.6
-     - 286.2 / 183.9
-     - +35.0 / +24.3
+     - 273.4 / 173.5
+     - +22.2 / +13.9
 
-A later arrival at a port register takes setup from the paths into it and
-gives it to output hold, and an earlier one does the reverse: in that build
-the AXI4-Lite inputs lose about 31 ps of setup at SS and its outputs about
-25 ps of hold at FF, while the ``clk`` interfaces, 11 to 35 ps later, lose
-output setup and input hold. These are figures of a development build; the release gives its own, with each interface's port timing in both
-modes beside release 1.1's. Time the partition with the 1.2 models before
-swapping the abstract.
+An earlier arrival at a port register gives setup to the paths into it and
+takes it from output hold, and a later one does the reverse. In the head's
+layout every interface but scan is clocked earlier than in release 1.1, the
+AXI4-Lite registers by about 49 ps at SS, so their outputs lose up to 36 ps of
+hold at FF and the scan inputs about 14 ps of hold. The release gives its own
+figures. Time the partition with the 1.2 models before swapping the abstract.
 
 Status
 ======
 
-The block is signed off (SIGNOFF PASS in the release runs of commits 6df9f6f
-and d1249e0, and of 82b34d9 for release 1.1). The views of ``views/`` are
-those of release 1.0.1. Those of release 1.1 are in ``views/1_1/`` of commit
-82b34d9, whose ``make signoff-1.1`` builds them again.
-These points concern integration:
+The released blocks are signed off (SIGNOFF PASS in the release runs of
+commits 6df9f6f and d1249e0, and of 82b34d9 for release 1.1). The views of
+release 1.0.1 are in ``views/`` of commit d1249e0, and those of release 1.1 in
+``views/1_1/`` of commit 82b34d9, whose ``make signoff-1.1`` builds them again.
+The head's ``views/`` holds the models of its own layout, which is not a
+release. These points concern integration:
 
-* The views in ``views/`` are those that the release run built from its ECO
-  block, and sign-off found them equal to the built ones.
+* Take the views of a release from its commit. Those in ``views/`` at the head
+  are what ``make views`` built from the head's ECO block, and sign-off found
+  them equal to the built ones.
 * Read each pair of timing models with ``-max`` and ``-min``, as described
   under Timing models.
 * The SRAM views are typical only, so SRAM timing and power are estimates.

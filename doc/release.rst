@@ -57,7 +57,15 @@ release commit yet. What stands so far:
   record "Clock power of release 1.2"). With the leaves allowed 40 ps of slew
   (commit 652645b) a build drew 56.875 mW, 12.537 mW without the SRAMs, under
   both figures of 1.1; it missed hold by 8.0 ps at FF on four texture-link
-  inputs after the ECO's route, which is open.
+  inputs after the ECO's route.
+- The port-rule change of commit 59c64ba, whose reason is the report
+  "tex_inv_valid and the write bus in the first cycles of a core reset, and a
+  line left open across a command that completes at once" (design review,
+  section "Port-rule review"), and a hold step at FF alone after the ECO's
+  route. The head's layout of both gave SIGNOFF PASS (29 passed) in
+  ``make signoff`` on a clean clone's build, with 56.766 mW, setup +53.9 ps at
+  func SS, hold +8.6 ps at FF and 3,495 hold cells (run record "Layout of the
+  port-rule change"). It is a development layout, not a release run.
 
 Release 1.1
 ===========

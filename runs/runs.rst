@@ -251,3 +251,13 @@ those figures are estimates.
      - 0
      - 8,648.8 cells
      - 55,838
+   * - port_rules_layout.rst (clean clone, empty build; make signoff --record on that build, not a release)
+     - 59c64ba RTL, 201e557 flow and views
+     - sign-off, SIGNOFF PASS (29 passed)
+     - +53.9 (func SS)
+     - 0
+     - +8.6 (FF); 3,495 hold cells
+     - 0 at global route; incremental, 1,607 nets rerouted
+     - 0
+     - 8,653.4 cells
+     - 55,808

@@ -10,22 +10,22 @@ closed as one flat block on ASAP7 with a seven-layer stack (M1 to M7) at
 
 ![Routed tme after the ECO, 286.2 x 143.1 um](doc/images/tme_routed.png)
 
-**Sign-off: SIGNOFF PASS.** Release 1.0.1 is commit d1249e0: one
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty
-build folder built every stage to GDS, the ECO and the views and gave
-SIGNOFF PASS (28 passed), and `signoff run signoff/tme.toml --release` on the
-same build gave SIGNOFF PASS with 30 passed (run record "Release run of
-d1249e0"). It hands off the layout of release 1.0 (commit 6df9f6f, run record
-"Release run of 6df9f6f") with timing models that now time output hold within
-0.7 ps of the flat block. The four-state simulation, the targets check, the view checks and
-the checks' bad inputs passed in that make. Its scan shift step was stopped by
-mistake and passed when run again on the same build.
+**Sign-off of the head: SIGNOFF PASS (29 passed).** The head lays out the
+function of release 1.1 with the port-rule change of commit 59c64ba and the
+release 1.2 flow. One clean clone with an empty build folder built every stage
+to GDS and the ECO (`make finish`, then `make eco` and `make views` at the
+later commits, which change no input of the earlier stages), and
+`make signoff SIGNOFF_FLAGS=--record` on that build, with the views committed
+from it, gave SIGNOFF PASS on `signoff/tme.toml` (run record "Layout of the
+port-rule change"). This layout is not a release: release 1.2 needs its own
+release run from a clean checkout of a release commit.
 
-Release 1.1 is commit 82b34d9: one `make signoff-1.1 SIGNOFF_FLAGS=--record`
-from a clean checkout with an empty build folder built every stage, the ECO of
-1.0, the bad-opcode ECO on that block and its views, and gave SIGNOFF PASS on
-`signoff/tme_1_1.toml` (30 passed) with the project's checks 5 of 5, and
-`--release` on the same build gave SIGNOFF PASS with 31 passed (run record
+The released designs are these. Release 1.0.1 (commit d1249e0) hands off the
+layout of release 1.0 with timing models that time output hold within 0.7 ps
+of the flat block, and release 1.1 (commit 82b34d9) adds the bad-opcode
+interrupt as an ECO on that layout. Each was built by one make from a clean
+checkout with an empty build folder and gave SIGNOFF PASS, then SIGNOFF PASS
+with `--release` on the same build (run records "Release run of d1249e0" and
 "Release run of 82b34d9").
 
 | Release | Commit | Make target | Content |
@@ -34,44 +34,33 @@ from a clean checkout with an empty build folder built every stage, the ECO of
 | 1.0.1 | d1249e0 | `make signoff` | the same layout, with an early timing model beside each late one |
 | 1.1 | 82b34d9 | `make signoff-1.1` | the bad-opcode interrupt as an ECO on the 1.0 layout, its abstract and timing models in `views/1_1/` of that commit |
 
-Release 1.2, the next tape-out database, is in work and has no release commit
-yet (doc/release.rst, section "Release 1.2 (in preparation)"). The head folds
-the 1.1 change into `rtl/`, and its flow removes hold padding at its causes and
-sizes the clock tree's leaf buffers down. Its full builds (run records "First
-full build of the release 1.2 flow" and "Clock power of release 1.2") are
-development runs, not releases, and their figures stand beside those of
-release 1.1 measured the same way (run record "Release 1.1 measured as
-release 1.2 is measured"):
+Release 1.2, the next tape-out database, has no release commit yet
+(doc/release.rst, section "Release 1.2 (in preparation)"). The head folds the
+1.1 change into `rtl/`, and its flow removes hold padding at its causes, sizes
+the clock tree's leaf buffers down and repairs hold at FF alone as sign-off
+times it. The figures of the head's layout stand beside those of release 1.1
+measured the same way (run record "Release 1.1 measured as release 1.2 is
+measured") and of the last development build (run record "Clock power of
+release 1.2"):
 
-| Figure | 1.1 | First full build (afc7a61) | Build of e2ed958 | Build of 652645b | Target of 1.2 |
-|---|---|---|---|---|---|
-| Hold cells | 6,009 | 3,875 | 3,535 | 3,606 | at most 1,500: listed miss |
-| Placed cells | 57,760 | 56,673 | 55,766 | 55,838 | fewer: met |
-| Power at TT on the workload, total and without the SRAMs | 57.241 mW, 12.882 mW | 58.489 mW, 14.14 mW | 57.253 mW, 12.916 mW | 56.875 mW, 12.537 mW | both lower: met in the build of 652645b |
-| `clk` spread at SS, routed | 91.6 ps | 102.9 ps | 88.3 ps | 97.2 ps | at most 45 ps: listed miss |
-| Scan hop wire against the stitched order | 2.89 times | 2.42 times | 2.45 times | 2.45 times | at most 1.5 times: listed miss |
-| Setup at func SS | +46.9 ps | +63.8 ps | +51.9 ps | +56.6 ps | at least +46.8 ps: met |
-| Hold at FF | +6.1 ps | +9.9 ps | +1.2 ps | -8.0 ps on four texture-link inputs | met: missed in the build of 652645b, open |
-| SLVT share | 8.9% at 1.0 | 10.2% | 9.5% | 9.7% | at most 35%: met |
-| Outline and pins | 286.20 x 143.10 um | 286.74 x 143.37 um, every signal pin moved | equal to 1.1 (`check-abstract-pins`) | equal to 1.1 | equal |
-| ECO of the routed block | every signal wire rerouted | 2,147 nets rerouted, 41 min | 4,292 nets rerouted, 53,669 of 53,859 kept wires equal, 65 min | 4,352 nets rerouted, 53,659 of 53,871 kept wires equal, 72 min | only the nets that it changed |
+| Figure | 1.1 | Build of 652645b | Head's layout | Target of 1.2 |
+|---|---|---|---|---|
+| Hold cells | 6,009 | 3,606 | 3,495 | at most 1,500: listed miss |
+| Placed cells | 57,760 | 55,838 | 55,808 | fewer: met |
+| Power at TT on the workload | 57.241 mW | 56.875 mW | 56.766 mW | lower: met |
+| `clk` spread at SS, routed | 91.6 ps | 97.2 ps | 96.6 ps | at most 45 ps: listed miss |
+| Scan hop wire against the stitched order | 2.89 times | 2.45 times | 2.50 times | at most 1.5 times: listed miss |
+| Setup at func SS | +46.9 ps | +56.6 ps | +53.9 ps | at least +46.8 ps: met |
+| Hold at FF, func and shift | +6.1 ps | -8.0 ps on four texture-link inputs | +8.6 ps | no negative slack: met |
+| SLVT share | 8.9% at 1.0 | 9.7% | 10.4% | at most 35%: met |
+| Outline and pins | 286.20 x 143.10 um | equal to 1.1 | equal to 1.1 (abstract unchanged) | equal |
+| ECO of the routed block | every signal wire rerouted | 4,352 nets rerouted, 72 min | 1,607 nets rerouted, 56,454 of 56,575 kept wires equal, 94 min with one DRT-1231 restart | only the nets that it changed |
 
-Sign-off of the build of e2ed958 gave SIGNOFF FAIL (27 passed): its views are
-not committed (`rebuilt`), its power exceeds its goal by 13 uW (`goals`), and
-its cell area differs from the recorded one by more than 2% (`record`). Its
-view check found one figure 0.18 ps outside its 5 ps bound. The head keeps
-the upper clock buffers in `BUFx12f` and lets the leaves take up to 40 ps of
-slew (commit 652645b). Sign-off of its build gave SIGNOFF FAIL (27 passed):
-hold misses by 8.0 ps at FF on four texture-link inputs (`slack`), already
-missed before the ECO, whose two-corner sessions time the port budgets from
-another reference register than sign-off's one-corner sessions and saw
-+18.4 ps there; its views are not committed
-(`rebuilt`); and its cell area and wire length are more than 2% under the
-recorded ones (`record`). Its power, placed cells and setup meet their goals,
-and its six pairs of timing models agree with the flat block within 5 ps.
-The three listed misses are in `checks/targets_missed.tsv`,
-where the targets check reads them, and in `signoff/pending`, each with its
-best figure and cause. Power, placed cells and setup at func SS are goals in
+In the head's layout the hold step at FF alone found no endpoint under the
+hold slack that the repair session had reached (+8.6 ps), so it added no cell.
+The three listed misses are in `checks/targets_missed.tsv`, where the targets
+check reads them, and in `signoff/pending`, each with its best figure and
+cause. Power, placed cells and setup at func SS are goals in
 `signoff/tme.toml`.
 
 RTL freeze is declared at commit 4b8b093. The outline is fixed with it: a
@@ -79,12 +68,23 @@ RTL freeze is declared at commit 4b8b093. The outline is fixed with it: a
 at 52.0% starting utilization from the synthesized area. After freeze, a
 change asked for as an ECO goes in as a patch under `eco/`, applied to a copy,
 so that the frozen RTL and scripts still rebuild the database. Release 1.1 was
-such a change (`eco/1_1/rtl.patch` at commit 82b34d9). Release 1.2 folds that
-patch into `rtl/`, which is the one change to `rtl/` since freeze, and its one
-reason is release 1.1. Any other RTL change after freeze needs a reason from a
-report, a review or a failing test, named in its commit and in
-`doc/design_review.rst`. The physical hold and slew repair on the routed block
-(`make eco`) is a scripted stage of the flow and changes no RTL.
+such a change (`eco/1_1/rtl.patch` at commit 82b34d9). The head folds that
+patch into `rtl/`, and its one reason is release 1.1. The second change to
+`rtl/` since freeze (commit 59c64ba) mends three port rules, and its reason is
+the report "tex_inv_valid and the write bus in the first cycles of a core
+reset, and a line left open across a command that completes at once"
+(`doc/design_review.rst`, section "Port-rule review"). Any other RTL change
+after freeze needs a reason from a report, a review or a failing test, named in
+its commit and in `doc/design_review.rst`. The physical hold and slew repair on
+the routed block (`make eco`) is a scripted stage of the flow and changes no
+RTL.
+
+The files of the release 1.1 ECO, which the head's layout no longer needs, stay
+in `eco/1_1/` outside the build and CI: the RTL patch, its design file and
+sign-off configuration (`tme_1_1.toml`), its make files and its three scripts.
+They run at commit 82b34d9, where they sit at `eco/1_1/`, `eco/eco.mk`,
+`flow/eco_1_1.mk`, `flow/scripts/` and `signoff/`; `make signoff-1.1` there
+rebuilds release 1.1.
 
 ## Targets and results
 
@@ -149,21 +149,31 @@ These weaknesses are known and not fixed:
   The head's `make eco` keeps every wire that it does not change, but the
   router can stop on a kept pin for which it finds no access point
   (DRT-1231); make then starts the route again with that pin's net rerouted,
-  at most three times, and each stop costs up to 20 minutes.
-- The head's scan order makes the scan hop wire 2.42 times that of the
+  at most five times, and each stop costs up to 25 minutes.
+- The head's scan order makes the scan hop wire 2.50 times that of the
   stitched order: an order at 1.45 times needs about 1,900 more hold cells.
-- The ECO session loads both corners at once, which makes hold on `cfg_clk`
-  pessimistic at FF there, a check that no sign-off mode sees.
-- The head's block holds 3,614 hold cells before its ECO, most of them at
-  SRAM pins, at ports and on scan hops at a leaf change (run record "First
-  full build of the release 1.2 flow").
+- The ECO's repair session loads both corners at once, which makes hold on
+  `cfg_clk` pessimistic at FF there, a check that no sign-off mode sees, and
+  counts the port budgets from another register than sign-off. The hold step
+  at FF alone that follows it repairs only up to the slack that the repair
+  session reached, and it cannot guard setup at SS, which the routed ECO's
+  timing session then checks.
+- The head's clock slew at TT is 59.5 ps against the 60 ps limit (sign-off
+  `clocks`), because the leaf buffers may take 40 ps of slew at SS.
+- The bench builds `tme` with `RANGES_PER_PASS` at 1 only, so the core-reset
+  case of `tex_inv_valid` does not run with 4 ranges a pass.
+- The head's layout holds 3,495 hold cells, most of them at SRAM pins, at
+  ports and on scan hops at a leaf change (run record "Layout of the
+  port-rule change").
 - The SRAM views are typical only, so SRAM timing, power and drop are
   estimates.
 
-CI meets its 20 minute aim with 137 s to spare, on a run that shared the
-machine with two flow runs (run record "CI time on a clean clone, run alone",
-section "Six steps, at 82b34d9"). It will take longer on a machine with slower
-single threads.
+CI met its 20 minute aim at 82b34d9 with 137 s to spare, on a run that shared
+the machine with two flow runs (run record "CI time on a clean clone, run
+alone", section "Six steps, at 82b34d9"). At 43e5d15, with the ECO route of the
+head's layout on 4 threads beside it, a clean clone with an empty HOME passed
+5 of 5 steps in 1,544 s, over the aim (run record "Layout of the port-rule
+change").
 
 ## Use
 
@@ -173,9 +183,9 @@ single threads.
 | `make bench` | the testbench alone (Verilator), nine runs, each with `+release=1.1` |
 | `make model` | the two Murphi models (needs the Debian package `rumur`, which the target installs); `make model-faults` runs their fault variants, each of which must fail |
 | `make platform synth floorplan place cts route finish` | the seven-layer platform and the flow stages to GDS, each rerun when the content of its inputs changes |
-| `make eco` | the hold and slew repair on the routed block (`flow/scripts/eco.tcl`), which reroutes only the nets that it changes (`flow/scripts/eco_reroute.tcl`): the flow variant `eco`, with its database, netlist, parasitics and GDS |
+| `make eco` | the hold and slew repair on the routed block at SS and FF (`flow/scripts/eco.tcl`), which reroutes only the nets that it changes (`flow/scripts/eco_reroute.tcl`), then a hold repair at FF alone on the routed ECO, timed as sign-off times that corner (`flow/scripts/eco_hold.tcl`), with its own incremental route: the flow variant `eco`, with its database, netlist, parasitics and GDS |
 | `make views` | the hand-off views from the ECO's database: GDS, abstract LEF, six pairs of late and early Liberty models, netlist, SPEF and integration SDC; `make views-commit` copies the LEF and the models to `views/` and `views/early/` |
-| `make signoff` | every stage to GDS, the ECO and the views, then the sign-off command in both modes and the project's own checks (four-state simulation of the final netlist, scan shift through every chain, the targets that sign-off does not measure, the view checks and their bad inputs, the layout checks' bad inputs); `SIGNOFF_FLAGS=--record` adds the run to `runs/signoff.csv` |
+| `make signoff` | every stage to GDS, the ECO and the views, then the sign-off command in both modes and beside it the project's own checks (four-state simulation of the final netlist, scan shift through every chain, the targets that sign-off does not measure, the view checks and their bad inputs, the layout checks' bad inputs); `SIGNOFF_FLAGS=--record` adds the run to `runs/signoff.csv` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
 The design is flat, so there is no hierarchy to time flat.

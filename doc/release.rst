@@ -65,7 +65,9 @@ release commit yet. What stands so far:
   route. The head's layout of both gave SIGNOFF PASS (29 passed) in
   ``make signoff`` on a clean clone's build, with 56.766 mW, setup +53.9 ps at
   func SS, hold +8.6 ps at FF and 3,495 hold cells (run record "Layout of the
-  port-rule change"). It is a development layout, not a release run.
+  port-rule change"). In the same make ``check-views`` failed on the output
+  setup of ``wr_be[29]`` at FF (10.3 ps outside its 5 ps bound), which is
+  open. It is a development layout, not a release run.
 
 Release 1.1
 ===========

@@ -153,6 +153,24 @@ committed one, and the six pairs of models were committed (65dbb78) before
      - 3,606
      - 3,495
 
+The project checks of the same make, one after another: four-state PASS (0
+unknown samples in 815 cycles), scan shift PASS (8 chains of 1,399 to 1,400
+flops), targets PASS (10 met, the 3 listed misses), hold cells PASS (3,495 in
+5 classes), the view checks' bad inputs and the layout checks' bad inputs
+failed as they must. ``check-views`` FAILED on one figure in two of the six
+models, so ``make signoff`` ended with an error (3,422 s):
+
+.. code-block:: text
+
+   view_timing: tme_func_ff
+   view_timing: FAIL wr    output setup flat    520.90 (   520.90 without credit) model    531.22 difference  +10.32  wr_be[29]
+   view_timing: tme_shift_ff
+   view_timing: FAIL wr    output setup flat   5816.22 (  5816.22 without credit) model   5826.52 difference  +10.30  wr_be[29]
+
+Every other figure of the six pairs was within 5 ps. The cause was not traced
+in this run; an earlier development build missed the same bound on one long
+port wire (``tex_ret_ctx[48]``), which the models' lumped load does not follow.
+
 The first start of this make signoff ran a version of the Makefile (c9f9855)
 that ran the project's checks beside the sign-off command. Both lanes
 evaluated the flow's content stamps at once, every stage's stamp took a new
@@ -164,8 +182,7 @@ Makefile change was reverted (201e557). A second start stopped at once on the
 missing platform LEF before that derivation and was stopped by its process
 group.
 
-The targets check (run before the make's own step, on the same ECO block)
-read ``clk`` at 197.4 to 294.1 ps at SS (spread 96.6 ps), ``cfg_clk`` up to
+The targets check read ``clk`` at 197.4 to 294.1 ps at SS (spread 96.6 ps), ``cfg_clk`` up to
 323.2 ps, SLVT 10.4%, 3,495 hold cells and a scan hop wire of 2.50 times the
 stitched order. The mean arrival at the port registers, SS / FF: command link
 266.5 / 171.2 ps, write link 270.1 / 174.9, texture links 261.7 / 167.3,

@@ -17,8 +17,14 @@ to GDS and the ECO (`make finish`, then `make eco` and `make views` at the
 later commits, which change no input of the earlier stages), and
 `make signoff SIGNOFF_FLAGS=--record` on that build, with the views committed
 from it, gave SIGNOFF PASS on `signoff/tme.toml` (run record "Layout of the
-port-rule change"). This layout is not a release: release 1.2 needs its own
-release run from a clean checkout of a release commit.
+port-rule change"). Of the make's project checks, 7 of 8 passed (four-state,
+scan shift, targets, hold cells, the view checks' bad inputs, the layout
+checks' bad inputs). `check-views` failed: the late models of `func` and
+`shift` at FF read the output setup of `wr_be[29]` 10.3 ps above the flat
+block (531.2 against 520.9 ps), outside the 5 ps bound, so the make ended with
+an error. That open miss is in the models, not in the block's timing. This
+layout is not a release: release 1.2 needs its own release run from a clean
+checkout of a release commit.
 
 The released designs are these. Release 1.0.1 (commit d1249e0) hands off the
 layout of release 1.0 with timing models that time output hold within 0.7 ps

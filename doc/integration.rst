@@ -540,7 +540,9 @@ release. These points concern integration:
 
 * Take the views of a release from its commit. Those in ``views/`` at the head
   are what ``make views`` built from the head's ECO block, and sign-off found
-  them equal to the built ones.
+  them equal to the built ones. Their late models at FF read the output
+  setup of ``wr_be[29]`` 10.3 ps above the flat block, outside the 5 ps bound
+  of the view check, so time that output flat until a release fixes it.
 * Read each pair of timing models with ``-max`` and ``-min``, as described
   under Timing models.
 * The SRAM views are typical only, so SRAM timing and power are estimates.

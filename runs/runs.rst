@@ -253,7 +253,7 @@ those figures are estimates.
      - 55,838
    * - port_rules_layout.rst (clean clone, empty build; make signoff --record on that build, not a release)
      - 59c64ba RTL, 201e557 flow and views
-     - sign-off, SIGNOFF PASS (29 passed)
+     - sign-off, SIGNOFF PASS (29 passed); check-views FAILED (wr_be[29] output setup at FF, 10.3 ps)
      - +53.9 (func SS)
      - 0
      - +8.6 (FF); 3,495 hold cells

@@ -376,6 +376,17 @@ the mode's SDC without port drivers or loads, so that the clock driver is not
 counted into each arc and the output load is not counted twice. Each input
 gets the slew that its driver gave in the flat timing instead.
 
+The clock-to-output tables are timed at the ports. ``write_timing_model``
+gives an output its driver's own load table, with the wire from the driver to
+the port lumped onto the pin, so it leaves out the delay and slew that a load
+at the pin adds through that wire's resistance. The session therefore times
+the block with 0 to 92.16 fF added at every output, derated as the SDC says,
+and each entry of an output's tables takes the arrival and slew at the port
+for the load that it stands for above the pin's capacitance. The pin's
+capacitance is the block's port wire and the loads on it. The pin of a
+resistive port wire therefore shows a steeper table than its driver, and a
+slew at the pin that grows with the load.
+
 The models hold the block's on-chip variation. ``write_timing_model`` sets the
 SDC's derates aside, so the delays of the block (5% early and late, 10% on the
 SRAMs) are written out, scaled and read back before the model is made. You

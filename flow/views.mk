@@ -57,7 +57,8 @@ $(VIEWS_DIR)/timing/$(1)_$(2).flat.tsv $(VIEWS_DIR)/sdc/tme_$(1)_$(2).sdc &: $(V
 	@grep '^views: ' $(VIEWS_DIR)/timing/$(1)_$(2).flat.log
 
 $(VIEWS_DIR)/lib/tme_$(1)_$(2).lib $(VIEWS_DIR)/early/tme_$(1)_$(2)_early.lib &: $(VIEWS_DIR)/timing/$(1)_$(2).flat.tsv \
-    $(VIEWS_ODB) $(VIEWS_DIR)/spef/tme_$(2).spef $(VIEWS_SDC_$(1)) flow/scripts/views_model.tcl $(VIEWS_SCRIPTS) $(VIEWS_SEQUENTIAL)
+    $(VIEWS_ODB) $(VIEWS_DIR)/spef/tme_$(2).spef $(VIEWS_SDC_$(1)) flow/scripts/views_model.tcl flow/scripts/views_outputs.tcl \
+    $(VIEWS_SCRIPTS) $(VIEWS_SEQUENTIAL)
 	@mkdir -p $(VIEWS_DIR)/lib $(VIEWS_DIR)/early $(VIEWS_DIR)/work
 	@echo "views: timing models of $(1) at $(2)"
 	$(views_env) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SPEF=$(VIEWS_DIR)/spef/tme_$(2).spef VIEWS_SDC='$(VIEWS_SDC_$(1))' \

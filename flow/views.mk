@@ -97,7 +97,7 @@ VIEWS_ALL := $(VIEWS_DIR)/gds/tme.gds $(VIEWS_DIR)/lef/tme.lef $(VIEWS_DIR)/veri
   $(VIEWS_CONSTRAINTS) $(VIEWS_MODELS) $(VIEWS_EARLY_MODELS)
 
 .PHONY: views views-commit check-views check-views-case check-views-abstract check-views-timing
-.PHONY: check-views-abstract-case check-views-timing-case abstract-pins-table check-abstract-pins check-abstract-pins-bad
+.PHONY: check-views-abstract-case check-views-timing-case check-views-retime-case abstract-pins-table check-abstract-pins check-abstract-pins-bad
 
 views: $(VIEWS_ALL)
 	@echo "views: $(VIEWS_VARIANT) block in $(VIEWS_DIR)"
@@ -164,7 +164,7 @@ check-views-timing: $(VIEWS_MODELS) $(VIEWS_EARLY_MODELS) $(VIEWS_CONSTRAINTS)
 # Each must make its check fail, for the reason named.
 VIEWS_CASES := tests/cases/views
 
-check-views-case: check-views-abstract-case check-views-timing-case check-abstract-pins-bad
+check-views-case: check-views-abstract-case check-views-timing-case check-abstract-pins-bad check-views-retime-case
 	@echo "views: every bad view failed its check, as it must"
 
 # One pin moved to another edge, one left out and a supply pin in the middle of M7
@@ -227,3 +227,22 @@ check-views-timing-case: $(VIEWS_CASE_LATE) $(VIEWS_CASE_EARLY) $(VIEWS_DIR)/sdc
 	$(call view_timing_case,early_fast,$(VIEWS_CASE_LATE),$(VIEWS_CHECK_WORK)/early_fast.lib,pair,^view_timing: FAIL cmd +output hold .* difference +-[0-9])
 	$(call view_timing_case,plain,$(VIEWS_CASE_LATE),$(VIEWS_CASE_EARLY),plain,^view_timing: FAIL cmd +output setup .* difference +\+[0-9])
 	$(call view_timing_case,plain_reversed,$(VIEWS_CASE_LATE),$(VIEWS_CASE_EARLY),plain_reversed,^view_timing: FAIL cmd +output hold .* difference +\+[0-9])
+
+# The retiming of the outputs must find a timed arrival 3 ps off the written model, which
+# views_model.tcl stops on (more than 2 ps), and the model's own timing within that.
+VIEWS_RETIME_BOUND := 2.0
+
+check-views-retime-case: $(VIEWS_CASE_LATE)
+	@mkdir -p $(VIEWS_CHECK_WORK)
+	@for offset in 0 3; do \
+	  timeout 300 tclsh $(VIEWS_CASES)/retime_offset.tcl $< $$offset $(VIEWS_CHECK_WORK)/retime_$$offset.lib \
+	    > $(VIEWS_CHECK_WORK)/retime_$$offset.log 2>&1 || { tail -3 $(VIEWS_CHECK_WORK)/retime_$$offset.log; exit 1; }; \
+	  grep '^retime_offset: ' $(VIEWS_CHECK_WORK)/retime_$$offset.log; \
+	done
+	@sed -n 's/^retime_offset: .* delays \([0-9.]*\) ps apart at most$$/\1/p' $(VIEWS_CHECK_WORK)/retime_0.log \
+	  | awk '{ found = 1; if ($$1 > $(VIEWS_RETIME_BOUND)) { print "views: the model'"'"'s own timing read " $$1 " ps apart"; exit 1 } } \
+	    END { if (!found) { print "views: no figure in the retiming of the model'"'"'s own timing"; exit 1 } }'
+	@sed -n 's/^retime_offset: .* delays \([0-9.]*\) ps apart at most$$/\1/p' $(VIEWS_CHECK_WORK)/retime_3.log \
+	  | awk '{ found = 1; if ($$1 <= $(VIEWS_RETIME_BOUND)) { print "views: a timing 3 ps off read " $$1 " ps apart"; exit 1 } } \
+	    END { if (!found) { print "views: no figure in the retiming of the offset timing"; exit 1 } }'
+	@echo "views: the retiming read the offset timing beyond $(VIEWS_RETIME_BOUND) ps, as make views must stop on it"

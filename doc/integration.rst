@@ -429,11 +429,11 @@ slack of every interface with the flat block. Inputs are compared with the
 flat figure without the common-path credit, which a top that launches from its
 own registers cannot take. Output hold is compared with the figure with the
 credit, which puts the reference register at its early arrival, as the
-integration SDC states. In the release run of 1.0.1 (run record "Release run
-of d1249e0"), every pair agreed with the flat block within 1.3 ps in setup,
-1.8 ps in input hold and 0.7 ps in output hold, in each mode and corner. Read
-alone, the late models of release 1.0 read output hold 28.5 to 103.7 ps
-optimistic.
+integration SDC states. On the head's models (run record "Timing models on
+resistive port wires"), every pair agreed with the flat block within 0.79 ps
+in setup, 2.62 ps in input hold and 0.25 ps in output hold, in each mode and
+corner. Read alone, the late models of release 1.0 read output hold 28.5 to
+103.7 ps optimistic.
 
 Technology-derivation script
 ----------------------------
@@ -551,9 +551,11 @@ release. These points concern integration:
 
 * Take the views of a release from its commit. Those in ``views/`` at the head
   are what ``make views`` built from the head's ECO block, and sign-off found
-  them equal to the built ones. Their late models at FF read the output
-  setup of ``wr_be[29]`` 10.3 ps above the flat block, outside the 5 ps bound
-  of the view check, so time that output flat until a release fixes it.
+  them equal to the built ones. They pass the view check, and their
+  clock-to-output tables are timed at the ports. Those of releases 1.0.1 and
+  1.1 follow each output's driver alone, so where a port wire is resistive
+  their delay and slew can fall short of the block's at loads above the
+  integration SDC's 5 fF, the one load at which the view check compared them.
 * Read each pair of timing models with ``-max`` and ``-min``, as described
   under Timing models.
 * The SRAM views are typical only, so SRAM timing and power are estimates.

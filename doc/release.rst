@@ -65,9 +65,12 @@ release commit yet. What stands so far:
   route. The head's layout of both gave SIGNOFF PASS (29 passed) in
   ``make signoff`` on a clean clone's build, with 56.766 mW, setup +53.9 ps at
   func SS, hold +8.6 ps at FF and 3,495 hold cells (run record "Layout of the
-  port-rule change"). In the same make ``check-views`` failed on the output
-  setup of ``wr_be[29]`` at FF (10.3 ps outside its 5 ps bound), which is
-  open. It is a development layout, not a release run.
+  port-rule change").
+- Timing models whose clock-to-output tables are timed at the ports, so that
+  a resistive port wire keeps its delay and slew. With them, ``make signoff``
+  on the same build gave SIGNOFF PASS and passed every project check (run
+  record "Timing models on resistive port wires"). That layout is a
+  development layout, not a release run.
 
 Release 1.1
 ===========

@@ -261,3 +261,13 @@ those figures are estimates.
      - 0
      - 8,653.4 cells
      - 55,808
+   * - port_wire_models.rst (views made again on the build of port_rules_layout.rst; make signoff --record on that build, not a release)
+     - 00d0b7b (view scripts of 37d5666, models of 4c7a588)
+     - sign-off, SIGNOFF PASS (29 passed); project checks 8 of 8
+     - +53.9 (func SS)
+     - 0
+     - +8.6 (FF); 3,495 hold cells
+     - 0 at global route; incremental, 1,607 nets rerouted
+     - 0
+     - 8,653.4 cells
+     - 55,808

@@ -10,21 +10,15 @@ closed as one flat block on ASAP7 with a seven-layer stack (M1 to M7) at
 
 ![Routed tme after the ECO, 286.2 x 143.1 um](doc/images/tme_routed.png)
 
-**Sign-off of the head: SIGNOFF PASS (29 passed).** The head lays out the
-function of release 1.1 with the port-rule change of commit 59c64ba and the
-release 1.2 flow. One clean clone with an empty build folder built every stage
-to GDS and the ECO (`make finish`, then `make eco` and `make views` at the
-later commits, which change no input of the earlier stages), and
-`make signoff SIGNOFF_FLAGS=--record` on that build, with the views committed
-from it, gave SIGNOFF PASS on `signoff/tme.toml` (run record "Layout of the
-port-rule change"). Of the make's project checks, 7 of 8 passed (four-state,
-scan shift, targets, hold cells, the view checks' bad inputs, the layout
-checks' bad inputs). `check-views` failed: the late models of `func` and
-`shift` at FF read the output setup of `wr_be[29]` 10.3 ps above the flat
-block (531.2 against 520.9 ps), outside the 5 ps bound, so the make ended with
-an error. That open miss is in the models, not in the block's timing. This
-layout is not a release: release 1.2 needs its own release run from a clean
-checkout of a release commit.
+**Sign-off of the head: SIGNOFF PASS (29 passed), and the project's checks
+pass.** The head lays out the function of release 1.1 with the port-rule
+change of commit 59c64ba and the release 1.2 flow. One clean clone with an
+empty build folder built every stage to GDS and the ECO (run record "Layout of
+the port-rule change"). On that build, with the timing models made again and
+committed, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS on
+`signoff/tme.toml` and passed all 8 of its project checks (run record "Timing
+models on resistive port wires"). This layout is not a release: release 1.2
+needs its own release run from a clean checkout of a release commit.
 
 The released designs are these. Release 1.0.1 (commit d1249e0) hands off the
 layout of release 1.0 with timing models that time output hold within 0.7 ps
@@ -94,41 +88,46 @@ rebuilds release 1.1.
 
 ## Targets and results
 
-Every figure below comes from the release run at commit d1249e0
-(run record "Release run of d1249e0") unless its row names another run. The
-layout figures equal those of the release run at commit 6df9f6f.
+Every figure below comes from the head's layout: the sign-off command's
+figures and the project's checks from its `make signoff` (run record "Timing
+models on resistive port wires"), the flow and ECO figures from its build (run
+record "Layout of the port-rule change"), unless a row names another run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Placed instances | about 50,000 | 57,741 placed cells after the ECO (45,083 logic cells, buffers and ties aside); 49,758 cells and 5,229 taps at placement of the freeze commit | sign-off `size`, `placement`; run record "Trial synthesis and placement" (4b8b093) |
-| Outline | 2:1 at 52% starting utilization | 286.20 x 143.10 um die, 52.0% starting utilization in the floorplan database | sign-off figures; `make signoff-targets` |
-| Setup and hold (func and shift, SS/TT/FF) | no negative slack | setup +46.8 ps at func SS; hold +6.1 ps at FF, +20.3 at TT, +33.1 at SS in both modes | sign-off `slack` |
-| Clock slew and port skew | 60 ps at TT; 5% of the period at port registers | 43.9 ps; port skew 23.6 ps worst (`clk`, func SS, limit 58.8 ps) | sign-off `clocks` |
-| Insertion delay at SS | 350 ps core, 420 ps `cfg_clk` | `clk` 332.8 ps at the latest register, `cfg_clk` 352.4 ps (227.9 and 232.4 ps at FF) | `make signoff-targets` |
-| SLVT share | at most 35% of cells | 8.9% (5,091 of 57,415 cells) | `make signoff-targets` |
+| Placed instances | about 50,000 | 55,808 placed cells after the ECO (45,561 logic cells by sign-off's count); 50,070 cells and 5,254 taps at placement | sign-off `size`, `placement`; flow placement report |
+| Outline | 2:1 at 52% starting utilization | 286.20 x 143.10 um die, 52.1% starting utilization in the floorplan database | sign-off figures; `make signoff-targets` |
+| Setup and hold (func and shift, SS/TT/FF) | no negative slack | setup +53.9 ps at func SS; hold +8.6 ps at FF, +18.4 at TT, +31.0 at SS in both modes | sign-off `slack` |
+| Clock slew and port skew | 60 ps at TT; 5% of the period at port registers | 59.5 ps; port skew 34.2 ps worst (limit 58.8 ps) | sign-off `clocks` |
+| Insertion delay at SS | 350 ps core, 420 ps `cfg_clk` | `clk` 294.1 ps at the latest register, `cfg_clk` 323.2 ps (186.2 and 205.5 ps at FF) | `make signoff-targets` |
+| SLVT share | at most 35% of cells | 10.4% (5,744 of 55,482 cells) | `make signoff-targets` |
 | Strap share of tracks | at most a fifth on M4 to M7 | M4 0%, M5 8.7%, M6 11.7%, M7 15.9% | `make signoff-targets` |
-| Static IR drop | at most 3% per rail | VDD 2.31% (16.2 mV), VSS 2.23% (15.6 mV); SRAM power is an estimate | sign-off `ir` |
-| Power | recorded | 57.24 mW at TT on the workload run, 44.36 mW of it in the SRAMs | sign-off `power` |
+| Static IR drop | at most 3% per rail | VDD 2.30% (16.1 mV), VSS 2.26% (15.8 mV); SRAM power is an estimate | sign-off `ir` |
+| Power | recorded | 56.77 mW at TT on the workload run, 44.35 mW of it in the SRAMs | sign-off `power` |
 | DRC and LVS | no marker beyond stock classes; every pin traced | 0 and pass | sign-off `drc`, `lvs` |
 | Router violations | none | 0 in the flow and 0 after the ECO | flow and ECO logs |
 | Global-route overflow | none before detailed routing | 0 | flow report `grt` |
-| Scan chains | eight, each within 10% of the mean | eight of 1,399 to 1,400 flops, each shifted through in simulation; every scan port on a `clk` register, the 592 `cfg_clk` flops in one segment between lockup latches | `make signoff-scan-shift`, `make signoff-targets` |
-| No shape above M7 in the GDS | none | none (`gds: no shape above M7`, base and ECO GDS) | flow and ECO logs; `make signoff-targets` |
+| Scan chains | eight, each within 10% of the mean | eight of 1,399 to 1,400 flops, each shifted through in simulation; every scan port on a `clk` register, the 593 `cfg_clk` flops in one segment between lockup latches | `make signoff-scan-shift`, `make signoff-targets` |
+| No shape above M7 in the GDS | none | none (39 layers read) | `make signoff-targets` |
 | PTE rate | 4 a cycle | 4.000 (`FIGURE pte_per_cycle`) | sign-off `bench` |
 | Sweep | 64 cycles without reports | 64 (`FIGURE sweep_cycles`) | sign-off `bench` |
 | Mutants | at least 85%, 70% in control logic | 30 of 30, 20 of 20 in control logic | sign-off `mutants` |
-| Timing models | within 5 ps of the flat block | each pair of late and early models: setup within 1.3 ps, input hold 1.8 ps, output hold 0.7 ps (release 1.0's late models alone read output hold 28.5 to 103.7 ps optimistic) | `make check-views` |
-| CI time | aim of 20 minutes | 1,063 s (17 min 43 s), 6 of 6 steps, with other flow runs beside it | run record "CI time on a clean clone, run alone", section "Six steps, at 82b34d9" |
+| Timing models | within 5 ps of the flat block | each pair of late and early models: setup within 0.79 ps, input hold 2.62 ps, output hold 0.25 ps | `make check-views` |
+| Hold cells | at most 1,500 | 3,495: listed miss | `make signoff-targets` |
+| `clk` spread at SS, routed | at most 45 ps | 96.6 ps (best 88.3 ps in the build of e2ed958): listed miss | `make signoff-targets` |
+| Scan hop wire against the stitched order | at most 1.5 times | 2.50 times (best 2.42 times in the first full build of the 1.2 flow): listed miss | `make signoff-targets` |
+| CI time | aim of 20 minutes | 1,544 s on a clean clone of 43e5d15 with an ECO route beside it: over the aim | run record "Layout of the port-rule change" |
 
 SRAM timing rests on typical-only views derated by 10%, so every SRAM path
 figure is an estimate.
 
 ## Open items and known weaknesses
 
-Each timing model now comes as a pair, a late model for setup and an early
-model for hold, which you read with `read_liberty -max` and `-min`
-(integration notes, Timing models). The release run of 1.0.1 passed the view
-check on every pair, so `signoff/pending` is empty.
+Each timing model comes as a pair, a late model for setup and an early model
+for hold, which you read with `read_liberty -max` and `-min` (integration
+notes, Timing models). Its clock-to-output tables are timed at the ports, so
+that a resistive port wire keeps its delay and slew. The rows of
+`signoff/pending` are the three listed misses above.
 
 Release 1.1 (the bad-opcode interrupt) is an ECO on the released block: its
 RTL patch, bench and reference model pass, and `make eco-1.1` adds 19 cells,
@@ -171,6 +170,14 @@ These weaknesses are known and not fixed:
 - The head's layout holds 3,495 hold cells, most of them at SRAM pins, at
   ports and on scan hops at a leaf change (run record "Layout of the
   port-rule change").
+- The port wire of `wr_data[211]` detours about 150 um on M2 and M3 from its
+  driver to its pin (5,282 ohm, as the global route laid it), so at FF its
+  slew at the pin is 193 ps with the SDC's 5 fF load. Its timing model carries
+  that delay and slew.
+- The timing models lump each input's port wire onto the pin that the top's
+  driver sees. Input by input at func FF they read setup up to 2.2 ps
+  pessimistic and hold up to 2.1 ps optimistic against the flat block (run
+  record "Timing models on resistive port wires").
 - The SRAM views are typical only, so SRAM timing, power and drop are
   estimates.
 

@@ -164,6 +164,14 @@ same build's ``tme_func_ss`` model: 0.00 ps with the model's own timing and
 ``make views`` stops. With its bound set to 5 ps the case failed, as it
 must.
 
+CI
+==
+
+``.ci/run`` on a clean clone of a09b936 with HOME unset, alone on the machine,
+from 02:14 UTC: 5 of 5 steps passed in 1,647 s (ci-function 269 s, four-state
+3 s, flow-ci 854 s, ci-early 150 s, checks-bad-inputs 642 s), over the 20
+minute aim.
+
 Not checked
 ===========
 

@@ -116,7 +116,7 @@ record "Layout of the port-rule change"), unless a row names another run.
 | Hold cells | at most 1,500 | 3,495: listed miss | `make signoff-targets` |
 | `clk` spread at SS, routed | at most 45 ps | 96.6 ps (best 88.3 ps in the build of e2ed958): listed miss | `make signoff-targets` |
 | Scan hop wire against the stitched order | at most 1.5 times | 2.50 times (best 2.42 times in the first full build of the 1.2 flow): listed miss | `make signoff-targets` |
-| CI time | aim of 20 minutes | 1,544 s on a clean clone of 43e5d15 with an ECO route beside it: over the aim | run record "Layout of the port-rule change" |
+| CI time | aim of 20 minutes | 1,647 s on a clean clone of a09b936, run alone: over the aim | run record "Timing models on resistive port wires" |
 
 SRAM timing rests on typical-only views derated by 10%, so every SRAM path
 figure is an estimate.
@@ -183,10 +183,10 @@ These weaknesses are known and not fixed:
 
 CI met its 20 minute aim at 82b34d9 with 137 s to spare, on a run that shared
 the machine with two flow runs (run record "CI time on a clean clone, run
-alone", section "Six steps, at 82b34d9"). At 43e5d15, with the ECO route of the
-head's layout on 4 threads beside it, a clean clone with an empty HOME passed
-5 of 5 steps in 1,544 s, over the aim (run record "Layout of the port-rule
-change").
+alone", section "Six steps, at 82b34d9"). At a09b936 a clean clone with an
+empty HOME, run alone on the machine, passed 5 of 5 steps in 1,647 s, over the
+aim: the flow through global placement took 854 s and the checks' bad inputs
+642 s (run record "Timing models on resistive port wires").
 
 ## Use
 

@@ -11,7 +11,7 @@ include model/model.mk
 include tb/tb.mk
 
 # The bench runs the release 1.1 function, which rtl/ holds
-BENCH_RUNS     := $(BENCH_RUNS) bad_opcode
+BENCH_RUNS     := $(BENCH_RUNS) bad_opcode bounds
 BENCH_PLUSARGS  = +release=1.1
 
 include flow/flow.mk

@@ -56,7 +56,8 @@
       "+test=fences +release=1.1",
       "+test=registers +release=1.1",
       "+test=stress +release=1.1",
-      "+test=bad_opcode +release=1.1"
+      "+test=bad_opcode +release=1.1",
+      "+test=bounds +release=1.1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2659,6 +2659,262 @@ module tme_tb;
     program_bases(3'b111);
   endtask
 
+  // Range bounds of every lane
+
+  localparam bit [26:0] TILE_LAST = 27'h7FF_FFFF;
+  localparam bit [26:0] TILE_HALF = 27'h400_0000;
+  localparam int BOUND_KINDS = 12;
+  localparam int BOUND_ERRORS_SHOWN = 8;
+
+  typedef struct {
+    bit [3:0] context_id;
+    bit [26:0] lower;
+    bit [26:0] upper;
+  } bound_range_t;
+
+  // engine copy of the tags, as the reports taken so far leave it
+  bit stored_valid [LINKS][ENTRIES];
+  bit [30:0] stored_tag [LINKS][ENTRIES];
+  longint bound_entries_compared = 0;
+
+  function automatic string range_text(bound_range_t range);
+    return $sformatf("context %0d tiles 0x%07h..0x%07h", range.context_id, range.lower, range.upper);
+  endfunction
+
+  // Tag that one kind of entry holds for a range, or 0 where the kind has no tile
+  // Far tiles sit 2^26 from the bound where they can, so a compare that drops or
+  // signs the top tile bit sees the bound's own low bits.
+  function automatic bit bound_tag(bound_range_t range, int kind, output bit evict, output bit [30:0] tag);
+    bit [3:0] context_id;
+    bit [26:0] tile;
+    context_id = range.context_id;
+    evict = 0;
+    case (kind)
+      0: tile = range.lower;
+      1: tile = range.upper;
+      2: tile = range.lower + (range.upper - range.lower) / 2;
+      3: begin
+        if (range.lower == 0)
+          return 0;
+        tile = range.lower - 1;
+      end
+      4: begin
+        if (range.upper == TILE_LAST)
+          return 0;
+        tile = range.upper + 1;
+      end
+      5: begin
+        if (range.lower >= TILE_HALF)
+          tile = range.lower - TILE_HALF;
+        else if (range.lower >= 4)
+          tile = range.lower / 2;
+        else
+          return 0;
+      end
+      6: begin
+        if (range.upper < TILE_HALF)
+          tile = range.upper + TILE_HALF;
+        else if (range.upper <= TILE_LAST - 4)
+          tile = range.upper + (TILE_LAST - range.upper) / 2 + 1;
+        else
+          return 0;
+      end
+      7: begin
+        context_id ^= 4'h1;
+        tile = range.lower;
+      end
+      8: begin
+        context_id ^= 4'h2;
+        tile = range.upper;
+      end
+      9: begin
+        context_id ^= 4'h4;
+        tile = range.lower + (range.upper - range.lower) / 2;
+      end
+      10: begin
+        context_id ^= 4'h8;
+        tile = range.lower;
+      end
+      default: begin
+        evict = 1;
+        tile = range.upper;
+      end
+    endcase
+    tag = {context_id, tile};
+    return 1;
+  endfunction
+
+  // Fill every lane with each kind of entry of each range, one row per kind
+  // Row k of lane 8*b + s is entry {k[3:0], s} of link 4*k[5:4] + b. The rows turn
+  // by five for each lane, so a kind lands on a different row and link in each lane.
+  task automatic bounds_fill(bound_range_t ranges [$]);
+    int reports;
+    reports = 0;
+    for (int c = 0; c < LINKS; c++)
+      for (int e = 0; e < ENTRIES; e++) begin
+        stored_valid[c][e] = 0;
+        stored_tag[c][e] = 0;
+      end
+
+    // script the fills and evicts
+    for (int lane = 0; lane < 32; lane++)
+      foreach (ranges[p])
+        for (int kind = 0; kind < BOUND_KINDS; kind++) begin
+          int row;
+          int link;
+          int entry;
+          bit evict;
+          bit [30:0] tag;
+          report_t report;
+          if (!bound_tag(ranges[p], kind, evict, tag))
+            continue;
+          row = (BOUND_KINDS * p + kind + 5 * lane) % 64;
+          link = 4 * (row / 16) + lane / 8;
+          entry = 8 * (row % 16) + lane % 8;
+          links[link].script_fill(entry, tag[30:27], tag[26:0]);
+          reports++;
+          if (evict) begin
+            report.entry = entry;
+            report.evict = 1;
+            report.tag = 0;
+            report.delay = 0;
+            links[link].scripted.push_back(report);
+            reports++;
+          end
+          stored_valid[link][entry] = !evict;
+          stored_tag[link][entry] = tag;
+        end
+
+    // A quiet engine sends no invalidate while it only takes reports.
+    invalidate_log.delete();
+    wait_reports(8000);
+    wait_cycles(20);
+    foreach (invalidate_log[i])
+      if (i < BOUND_ERRORS_SHOWN)
+        fail($sformatf("invalidate on link %0d, group %0d, mask %02h with no pass", invalidate_log[i].link,
+                       invalidate_log[i].group, invalidate_log[i].mask));
+    $display("[%0d] bounds: %0d reports taken into all 32 lanes", cycle, reports);
+  endtask
+
+  // One INVALIDATE and FENCE, then the invalidates seen against the stored tags
+  task automatic bounds_pass(int queue, bound_range_t range);
+    bit seen [LINKS][ENTRIES];
+    bit [15:0] groups [LINKS];
+    longint start;
+    int expected;
+    int invalidated;
+    int mismatches;
+
+    // run the pass
+    foreach (groups[c])
+      groups[c] = 0;
+    for (int c = 0; c < LINKS; c++)
+      for (int e = 0; e < ENTRIES; e++)
+        seen[c][e] = 0;
+    invalidate_log.delete();
+    start = cycle;
+    send(queue, invalidate_command(range.context_id, range.lower, range.upper, retired(range.context_id)));
+    send(queue, fence_command(range.context_id, retired(range.context_id)));
+    wait_issued_fences(queue, 2000, "bounds pass");
+
+    // gather the slots invalidated
+    foreach (invalidate_log[i]) begin
+      int link;
+      bit [3:0] group;
+      link = invalidate_log[i].link;
+      group = invalidate_log[i].group;
+      if (groups[link][group])
+        fail($sformatf("link %0d took two invalidates of group %0d in one pass of %s", link, group,
+                       range_text(range)));
+      groups[link][group] = 1;
+      for (int s = 0; s < 8; s++)
+        if (invalidate_log[i].mask[s])
+          seen[link][{group, s[2:0]}] = 1;
+    end
+
+    // compare every entry
+    expected = 0;
+    invalidated = 0;
+    mismatches = 0;
+    for (int c = 0; c < LINKS; c++)
+      for (int e = 0; e < ENTRIES; e++) begin
+        bit hit;
+        bit [30:0] tag;
+        tag = stored_tag[c][e];
+        hit = stored_valid[c][e] && tag[30:27] == range.context_id && tag[26:0] >= range.lower &&
+              tag[26:0] <= range.upper;
+        expected += hit;
+        invalidated += seen[c][e];
+        if (hit != seen[c][e]) begin
+          string outcome;
+          if (hit)
+            outcome = "not invalidated";
+          else
+            outcome = "invalidated";
+          mismatches++;
+          if (mismatches <= BOUND_ERRORS_SHOWN)
+            fail($sformatf("link %0d entry %0d (lane %0d, valid %0b, context %0d, tile 0x%07h) %s in the pass of %s",
+                           c, e, 8 * (c % 4) + e % 8, stored_valid[c][e], tag[30:27], tag[26:0], outcome,
+                           range_text(range)));
+        end
+      end
+    bound_entries_compared += LINKS * ENTRIES;
+    if (mismatches > BOUND_ERRORS_SHOWN)
+      fail($sformatf("%0d entries wrong in all in the pass of %s", mismatches, range_text(range)));
+    $display("[%0d] bounds: queue %0d, %s: %0d hits expected, %0d slots invalidated, pass and fence in %0d cycles",
+             cycle, queue, range_text(range), expected, invalidated, cycle - start);
+
+    // Refetch what the pass dropped, so the caches and the engine copy agree again.
+    for (int c = 0; c < LINKS; c++)
+      for (int e = 0; e < ENTRIES; e++)
+        if (seen[c][e] && stored_valid[c][e])
+          links[c].script_fill(e, stored_tag[c][e][30:27], stored_tag[c][e][26:0]);
+    wait_reports(2000);
+  endtask
+
+  task automatic test_bounds();
+    bound_range_t ranges [$];
+    bound_range_t passes [$];
+    bound_range_t range;
+    longint resets;
+
+    // ranges of odd and even contexts at the ends of the tile field
+    ranges = '{'{4'd5, TILE_HALF - 2, TILE_HALF + 1},
+               '{4'd10, TILE_LAST - 3, TILE_LAST},
+               '{4'd3, 27'd0, 27'd6},
+               '{4'd12, 27'h001_2345, 27'h001_2345},
+               '{4'd9, 27'h0AB_CDEF, 27'h5FE_DCBA}};
+
+    // the same ranges, then an empty one and the whole tile field
+    passes = ranges;
+    passes.push_back('{4'd5, TILE_HALF + 1, TILE_HALF - 2});
+    passes.push_back('{4'd10, 27'd0, TILE_LAST});
+
+    case_begin("bound fills in every lane");
+    quiet_links();
+    wait_reports();
+    log_invalidates = 1;
+    bounds_fill(ranges);
+    resets = core_resets;
+    case_end();
+
+    foreach (passes[i]) begin
+      range = passes[i];
+      case_begin($sformatf("bounds of %s", range_text(range)));
+
+      // A failed case ends in both resets, which empty the engine copy.
+      if (core_resets != resets) begin
+        $display("[%0d] bounds: filling again after the resets", cycle);
+        bounds_fill(ranges);
+        resets = core_resets;
+      end
+      bounds_pass(i % 2, range);
+      case_end();
+    end
+    log_invalidates = 0;
+    $display("[%0d] bounds: %0d entries compared over %0d passes", cycle, bound_entries_compared, passes.size());
+  endtask
+
   // Run
 
   initial begin : main
@@ -2699,6 +2955,7 @@ module tme_tb;
       "registers": test_registers();
       "stress": test_stress();
       "bad_opcode": test_bad_opcode();
+      "bounds": test_bounds();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -193,7 +193,7 @@ aim: the flow through global placement took 854 s and the checks' bad inputs
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants under sign-off and the four-state simulation, beside the flow through global placement, the floorplan check and early sign-off on that database, and the project checks on their bad inputs; each step prints its verdict and time |
-| `make bench` | the testbench alone (Verilator), nine runs, each with `+release=1.1` |
+| `make bench` | the testbench alone (Verilator), ten runs, each with `+release=1.1` |
 | `make model` | the two Murphi models (needs the Debian package `rumur`, which the target installs); `make model-faults` runs their fault variants, each of which must fail |
 | `make platform synth floorplan place cts route finish` | the seven-layer platform and the flow stages to GDS, each rerun when the content of its inputs changes |
 | `make eco` | the hold and slew repair on the routed block at SS and FF (`flow/scripts/eco.tcl`), which reroutes only the nets that it changes (`flow/scripts/eco_reroute.tcl`), then a hold repair at FF alone on the routed ECO, timed as sign-off times that corner (`flow/scripts/eco_hold.tcl`), with its own incremental route: the flow variant `eco`, with its database, netlist, parasitics and GDS |

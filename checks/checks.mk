@@ -22,7 +22,7 @@ FOUR_STATE_NETLIST ?=
 OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 2
 
 .PHONY: check-four-state check-scan-shift check-targets checks-bad-inputs layout-bad-inputs
-.PHONY: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad check-targets-skew-bad check-targets-missed-bad
+.PHONY: check-four-state-bad check-four-state-scan-bad check-scan-shift-small check-scan-shift-bad check-targets-bad check-targets-skew-bad check-targets-missed-bad
 .PHONY: check-scan-stitch-bad check-targets-scan-ports-bad check-targets-latency-bad check-targets-latency-sinks-bad check-scan-order-bad
 
 # Unstitched global placement for the scan cases
@@ -63,7 +63,7 @@ check-targets:
 # Each bad input must make its check fail, for the reason named
 # The scan order case needs the clock tree, so it runs with the layout checks of make signoff
 # and not in continuous integration, which stops at placement.
-checks-bad-inputs: check-four-state-bad check-scan-shift-small check-scan-shift-bad check-targets-bad check-targets-skew-bad check-targets-missed-bad \
+checks-bad-inputs: check-four-state-bad check-four-state-scan-bad check-scan-shift-small check-scan-shift-bad check-targets-bad check-targets-skew-bad check-targets-missed-bad \
   check-scan-stitch-bad check-targets-scan-ports-bad check-targets-latency-bad check-targets-latency-sinks-bad \
   check-hold-cells-bad
 	@echo "checks: every bad input failed as it must"
@@ -80,6 +80,35 @@ check-four-state-bad:
 	@grep -m 3 'cfg_phase is x' $(CHECKS_WORK)/four_state_bad.log
 	@grep '^CHECK four_state FAIL' $(CHECKS_WORK)/four_state_bad.log
 	@echo "checks: four_state failed on the unreset divider, as it must"
+
+# The top without its scan_out tie leaves the port floating. The RTL run must fail on it, and so
+# must a netlist run, which is given the same RTL as one file. That run passes on the RTL as it is,
+# so the case fails for its fault alone.
+FOUR_STATE_SCAN_WORK := $(CHECKS_WORK)/four_state_scan
+FOUR_STATE_SCAN_TOP  := $(FOUR_STATE_SCAN_WORK)/tme_scan_out_open.v
+
+check-four-state-scan-bad:
+	@mkdir -p $(FOUR_STATE_SCAN_WORK)
+	@sed '/assign scan_out = /d' rtl/tme.v > $(FOUR_STATE_SCAN_TOP)
+	@[ $$(( $$(wc -l < rtl/tme.v) - $$(wc -l < $(FOUR_STATE_SCAN_TOP)) )) -eq 1 ] \
+	  || { echo "checks: no single scan_out tie found in rtl/tme.v"; exit 1; }
+	@if checks/four_state.sh --swap rtl/tme.v=$(FOUR_STATE_SCAN_TOP) --work $(FOUR_STATE_SCAN_WORK)/rtl \
+	    > $(FOUR_STATE_SCAN_WORK)/rtl.log 2>&1; then \
+	  echo "checks: four_state passed the RTL with scan_out floating, see $(FOUR_STATE_SCAN_WORK)/rtl.log"; exit 1; fi
+	@grep -m 1 'scan_out is z' $(FOUR_STATE_SCAN_WORK)/rtl.log
+	@grep '^CHECK four_state FAIL' $(FOUR_STATE_SCAN_WORK)/rtl.log
+	@cat $(wildcard rtl/*.v) > $(FOUR_STATE_SCAN_WORK)/netlist_good.v
+	@checks/four_state.sh --netlist $(FOUR_STATE_SCAN_WORK)/netlist_good.v --work $(FOUR_STATE_SCAN_WORK)/netlist_good \
+	  > $(FOUR_STATE_SCAN_WORK)/netlist_good.log 2>&1 \
+	  || { echo "checks: four_state failed the RTL given as a netlist, see $(FOUR_STATE_SCAN_WORK)/netlist_good.log"; exit 1; }
+	@grep '^CHECK four_state PASS' $(FOUR_STATE_SCAN_WORK)/netlist_good.log
+	@cat $(filter-out rtl/tme.v,$(wildcard rtl/*.v)) $(FOUR_STATE_SCAN_TOP) > $(FOUR_STATE_SCAN_WORK)/netlist.v
+	@if checks/four_state.sh --netlist $(FOUR_STATE_SCAN_WORK)/netlist.v --work $(FOUR_STATE_SCAN_WORK)/netlist \
+	    > $(FOUR_STATE_SCAN_WORK)/netlist.log 2>&1; then \
+	  echo "checks: four_state passed a netlist with scan_out floating, see $(FOUR_STATE_SCAN_WORK)/netlist.log"; exit 1; fi
+	@grep -m 1 'scan_out is z' $(FOUR_STATE_SCAN_WORK)/netlist.log
+	@grep '^CHECK four_state FAIL' $(FOUR_STATE_SCAN_WORK)/netlist.log
+	@echo "checks: four_state failed on scan_out floating, in the RTL run and in a netlist run, as it must"
 
 # The good small netlist shows that the bad one fails for its fault alone.
 check-scan-shift-small:

@@ -120,7 +120,7 @@ echo "$name: compiled, $skipped ifnone paths of the cell models skipped"
 # simulate
 echo "$name: simulating"
 log=$work/sim.log
-timeout 1800 vvp -n "$work/four_state.vvp" > "$log" 2>&1
+timeout 1800 vvp -n "$work/four_state.vvp" ${netlist:+"+netlist"} > "$log" 2>&1
 status=$?
 grep -E '^four_state:' "$log"
 [ $status -eq 124 ] && fail "simulation timed out, see $log" "timeout"

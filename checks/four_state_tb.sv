@@ -118,6 +118,19 @@ module four_state_tb;
   integer unknown = 0;
   reg     core_watch = 1'b0;
   reg     cfg_watch = 1'b0;
+  reg     netlist_run = 1'b0;
+
+  // count floating bits
+  function integer floating;
+    input [7:0] bits;
+    integer i;
+    begin
+      floating = 0;
+      for (i = 0; i < 8; i = i + 1)
+        if (bits[i] === 1'bz)
+          floating = floating + 1;
+    end
+  endfunction
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -147,6 +160,12 @@ module four_state_tb;
         flag("tex_inv_valid", tex_inv_valid);
       if (^cfg_phase === 1'bx)
         flag("cfg_phase", {15'd0, cfg_phase});
+
+      // scan outputs
+      // The RTL ties scan_out, so every bit must be known there. In the netlist the chain ends
+      // drive it, and a flop without reset may read x in function mode, so only z fails.
+      if (netlist_run ? floating(scan_out) != 0 : ^scan_out === 1'bx)
+        flag("scan_out", {8'd0, scan_out});
     end
     if (cfg_watch) begin
       cfg_checked = cfg_checked + 1;
@@ -410,6 +429,11 @@ module four_state_tb;
   initial begin
     // assert both resets
     $display("four_state: both resets asserted, every register starts unknown");
+    netlist_run = $test$plusargs("netlist");
+    if (netlist_run)
+      $display("four_state: netlist run, a floating scan_out bit fails");
+    else
+      $display("four_state: RTL run, an unknown or floating scan_out bit fails");
     idle(8);
 
     // release rst_n first

@@ -166,7 +166,17 @@ These weaknesses are known and not fixed:
 - The head's clock slew at TT is 59.5 ps against the 60 ps limit (sign-off
   `clocks`), because the leaf buffers may take 40 ps of slew at SS.
 - The bench builds `tme` with `RANGES_PER_PASS` at 1 only, so the core-reset
-  case of `tex_inv_valid` does not run with 4 ranges a pass.
+  case of `tex_inv_valid` does not run with 4 ranges a pass, and the `bounds`
+  run checks range slot 0 alone.
+- Only the `bounds` run checks that no tag outside a range is invalidated. It
+  fills a quiet engine and checks the sweep's compares in every lane. In the
+  other runs the reference model takes every invalidate as allowed, and no run
+  times a fill outside the bounds inside a pass, so a fault in the compares of
+  fills taken during a pass can pass every run (a 28-bit lower-bound compare
+  there did).
+- The four-state run of the final netlist fails a floating `scan_out` bit but
+  not an unknown one, since the chain ends drive it and a flop without reset
+  may read x in function mode.
 - The head's layout holds 3,495 hold cells, most of them at SRAM pins, at
   ports and on scan hops at a leaf change (run record "Layout of the
   port-rule change").

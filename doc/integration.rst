@@ -429,8 +429,8 @@ slack of every interface with the flat block. Inputs are compared with the
 flat figure without the common-path credit, which a top that launches from its
 own registers cannot take. Output hold is compared with the figure with the
 credit, which puts the reference register at its early arrival, as the
-integration SDC states. On the head's models (run record "Timing models on
-resistive port wires"), every pair agreed with the flat block within 0.79 ps
+integration SDC states. On the models of release 1.2 (run records "Timing
+models on resistive port wires" and "Release run of 475f853"), every pair agreed with the flat block within 0.79 ps
 in setup, 2.62 ps in input hold and 0.25 ps in output hold, in each mode and
 corner. Read alone, the late models of release 1.0 read output hold 28.5 to
 103.7 ps optimistic.
@@ -482,8 +482,8 @@ flops. In the release run (run record "Release run of 82b34d9") each pair of
 models agreed with the flat block within 1.3 ps in setup, 1.8 ps in input
 hold and 0.6 ps in output hold, in each mode and corner.
 
-Release 1.2 (in preparation)
-----------------------------
+Release 1.2
+-----------
 
 Release 1.2 builds the function of release 1.1 again on the same outline and
 pins, with the hold padding removed at its causes: a clock tree balanced level
@@ -493,15 +493,16 @@ also carries the port-rule change of commit 59c64ba: ``tex_inv_valid`` falls at
 the first ``clk`` edge with ``rst_n`` low, the write bus keeps the last beat
 offered through a core reset, and a command that completes at once no longer
 leaves a line open (interface specification, Resets at the ports, Write link
-and Merging and closing). It is not released yet. ``views/`` holds the models
-of the head's layout (run record "Layout of the port-rule change"), not those
-of a release. The abstract keeps the outline and every pin's place, layer and
+and Merging and closing). It is commit 475f853, and its views are in
+``views/`` and ``views/early/`` of that commit (run record "Release run of
+475f853"). The abstract keeps the outline and every pin's place, layer and
 order of release 1.1 (``make check-abstract-pins``).
 
 The clock arrivals at the port registers move, so the port timing moves with
 them (design review row P3). The mean arrival at each interface's port
-registers, release 1.1 against the head's layout (run records "Release 1.1
-measured as release 1.2 is measured" and "Layout of the port-rule change"),
+registers, release 1.1 against release 1.2, whose layout is that of the run
+record "Layout of the port-rule change" (run records "Release 1.1 measured as
+release 1.2 is measured" and "Layout of the port-rule change"),
 SS / FF:
 
 .. list-table::
@@ -533,26 +534,25 @@ SS / FF:
      - +22.2 / +13.9
 
 An earlier arrival at a port register gives setup to the paths into it and
-takes it from output hold, and a later one does the reverse. In the head's
-layout every interface but scan is clocked earlier than in release 1.1, the
+takes it from output hold, and a later one does the reverse. In release 1.2
+every interface but scan is clocked earlier than in release 1.1, the
 AXI4-Lite registers by about 49 ps at SS, so their outputs lose up to 36 ps of
-hold at FF and the scan inputs about 14 ps of hold. The release gives its own
-figures. Time the partition with the 1.2 models before swapping the abstract.
+hold at FF and the scan inputs about 14 ps of hold. Time the partition with the 1.2 models before swapping the abstract.
 
 Status
 ======
 
 The released blocks are signed off (SIGNOFF PASS in the release runs of
-commits 6df9f6f and d1249e0, and of 82b34d9 for release 1.1). The views of
-release 1.0.1 are in ``views/`` of commit d1249e0, and those of release 1.1 in
-``views/1_1/`` of commit 82b34d9, whose ``make signoff-1.1`` builds them again.
-The head's ``views/`` holds the models of its own layout, which is not a
-release. These points concern integration:
+commits 6df9f6f and d1249e0, of 82b34d9 for release 1.1 and of 475f853 for
+release 1.2). The views of release 1.0.1 are in ``views/`` of commit d1249e0,
+those of release 1.1 in ``views/1_1/`` of commit 82b34d9, whose ``make
+signoff-1.1`` builds them again, and those of release 1.2 in ``views/`` and
+``views/early/`` of commit 475f853. These points concern integration:
 
-* Take the views of a release from its commit. Those in ``views/`` at the head
-  are what ``make views`` built from the head's ECO block, and sign-off found
-  them equal to the built ones. They pass the view check, and their
-  clock-to-output tables are timed at the ports. Those of releases 1.0.1 and
+* Take the views of a release from its commit. Those of release 1.2 are what
+  ``make views`` built from its ECO block, and sign-off found them equal to
+  the built ones. They pass the view check, and their clock-to-output tables
+  are timed at the ports. Those of releases 1.0.1 and
   1.1 follow each output's driver alone, so where a port wire is resistive
   their delay and slew can fall short of the block's at loads above the
   integration SDC's 5 fF, the one load at which the view check compared them.

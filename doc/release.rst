@@ -26,18 +26,24 @@ commit with an empty build folder by one make target and then ``signoff run
      - ``make signoff-1.1``
      - the bad-opcode interrupt as an ECO on the 1.0 layout, with its own
        abstract and pairs of timing models in ``views/1_1/`` of that commit
+   * - 1.2
+     - 475f853
+     - ``make signoff``
+     - the function of 1.1 in ``rtl/`` with the port-rule change, laid out
+       again on the same outline and pins, its abstract and pairs of timing
+       models in ``views/`` and ``views/early/`` of that commit
 
-Release 1.2 (in preparation)
-============================
+Release 1.2
+===========
 
-Release 1.2 is to be the next tape-out database: the function of release 1.1,
-folded into ``rtl/`` (its one reason is release 1.1), built again on the same
-outline and pins with the hold padding removed at its causes. It has no
-release commit yet. What stands so far:
+Release 1.2 is commit 475f853, the next tape-out database: the function of
+release 1.1, folded into ``rtl/`` (its one reason is release 1.1), with the
+port-rule change, built again on the same outline and pins with the hold
+padding removed at its causes. It contains:
 
-- The fold: ``make bench`` runs the nine runs of 1.1 with ``+release=1.1``,
+- The fold: ``make bench`` ran the nine runs of 1.1 with ``+release=1.1``,
   and sign-off's ``bench``, ``coverage`` and ``mutants`` hold the bars of 1.0
-  (design review row P1).
+  (design review row P1). The release adds a tenth run, ``bounds``.
 - The causes of the 6,009 hold cells of the 1.1 block, traced one by one by
   ``make check-hold-cells`` (run record "Hold cells of release 1.1 by cause").
 - The clock tree, ``cfg_clk`` and scan order of the flow (run record "Clock
@@ -62,15 +68,35 @@ release commit yet. What stands so far:
   "tex_inv_valid and the write bus in the first cycles of a core reset, and a
   line left open across a command that completes at once" (design review,
   section "Port-rule review"), and a hold step at FF alone after the ECO's
-  route. The head's layout of both gave SIGNOFF PASS (29 passed) in
+  route. A layout of both gave SIGNOFF PASS (29 passed) in
   ``make signoff`` on a clean clone's build, with 56.766 mW, setup +53.9 ps at
   func SS, hold +8.6 ps at FF and 3,495 hold cells (run record "Layout of the
   port-rule change").
 - Timing models whose clock-to-output tables are timed at the ports, so that
   a resistive port wire keeps its delay and slew. With them, ``make signoff``
   on the same build gave SIGNOFF PASS and passed every project check (run
-  record "Timing models on resistive port wires"). That layout is a
-  development layout, not a release run.
+  record "Timing models on resistive port wires").
+- Tests for two faults that had passed CI, a floating ``scan_out`` and a
+  28-bit lower-bound compare in lanes 16 to 31. The four-state run now checks
+  ``scan_out``, and the bench run ``bounds`` compares the invalidates of seven
+  passes with the stored tags of every lane (run record "Tests for a floating
+  scan_out and a bound compare"). The RTL did not change for them.
+
+From a clean checkout of 475f853 with an empty build folder, one ``make
+signoff SIGNOFF_FLAGS=--record`` (6,828 s) built every stage, the ECO and the
+views and gave SIGNOFF PASS on ``signoff/tme.toml`` (29 passed, ``record``
+writing figures equal to the committed rows), and all 8 project checks passed.
+``signoff run signoff/tme.toml --release`` on the same build gave SIGNOFF PASS
+with 30 passed. Figures: setup +53.9 ps at func SS, hold +8.6 ps at FF, power
+56.766 mW at TT, 55,808 placed cells, drop 2.30% (VDD) and 2.26% (VSS), clock
+slew 59.5 ps at TT, DRC 0, LVS pass, and each pair of models within 0.79 ps
+of the flat block in setup, 2.62 ps in input hold and 0.25 ps in output hold.
+Three targets of release 1.2 are missed and listed with their best figures in
+``checks/targets_missed.tsv``: 3,495 hold cells (at most 1,500), a ``clk``
+spread of 96.6 ps at SS (at most 45 ps) and a scan hop wire 2.50 times the
+stitched order (at most 1.5 times). The run is recorded in the run record
+"Release run of 475f853". Commits after 475f853 touch only ``runs/``,
+``doc/`` and the README.
 
 Release 1.1
 ===========

@@ -271,3 +271,13 @@ those figures are estimates.
      - 0
      - 8,653.4 cells
      - 55,808
+   * - release_1_2.rst (make signoff and --release from a clean checkout)
+     - 475f853
+     - sign-off, SIGNOFF PASS (29 passed), --release SIGNOFF PASS (30 passed); project checks 8 of 8
+     - +53.9 (func SS)
+     - 0
+     - +8.6 (FF); 3,495 hold cells
+     - 0 at global route; incremental, 1,607 nets rerouted
+     - 0
+     - 8,653.4 cells
+     - 55,808

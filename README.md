@@ -10,40 +10,40 @@ closed as one flat block on ASAP7 with a seven-layer stack (M1 to M7) at
 
 ![Routed tme after the ECO, 286.2 x 143.1 um](doc/images/tme_routed.png)
 
-**Sign-off of the head: SIGNOFF PASS (29 passed), and the project's checks
-pass.** The head lays out the function of release 1.1 with the port-rule
-change of commit 59c64ba and the release 1.2 flow. One clean clone with an
-empty build folder built every stage to GDS and the ECO (run record "Layout of
-the port-rule change"). On that build, with the timing models made again and
-committed, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS on
-`signoff/tme.toml` and passed all 8 of its project checks (run record "Timing
-models on resistive port wires"). This layout is not a release: release 1.2
-needs its own release run from a clean checkout of a release commit.
+**Release 1.2 (commit 475f853): SIGNOFF PASS (29 passed), SIGNOFF PASS with
+`--release` (30 passed), and all 8 project checks pass.** It lays out the
+function of release 1.1 with the port-rule change of commit 59c64ba and the
+release 1.2 flow. From a clean checkout of 475f853 with an empty build folder,
+one `make signoff SIGNOFF_FLAGS=--record` built every stage to GDS, the ECO
+and the views in 6,828 s and gave SIGNOFF PASS on `signoff/tme.toml`, and
+`signoff run signoff/tme.toml --release` on the same build gave SIGNOFF PASS
+(run record "Release run of 475f853"). Commits after 475f853 touch only
+`runs/`, `doc/` and this README.
 
-The released designs are these. Release 1.0.1 (commit d1249e0) hands off the
-layout of release 1.0 with timing models that time output hold within 0.7 ps
-of the flat block, and release 1.1 (commit 82b34d9) adds the bad-opcode
-interrupt as an ECO on that layout. Each was built by one make from a clean
-checkout with an empty build folder and gave SIGNOFF PASS, then SIGNOFF PASS
-with `--release` on the same build (run records "Release run of d1249e0" and
-"Release run of 82b34d9").
+The earlier released designs are these. Release 1.0.1 (commit d1249e0) hands
+off the layout of release 1.0 with timing models that time output hold within
+0.7 ps of the flat block, and release 1.1 (commit 82b34d9) adds the
+bad-opcode interrupt as an ECO on that layout. Each was built by one make from
+a clean checkout with an empty build folder and gave SIGNOFF PASS, then
+SIGNOFF PASS with `--release` on the same build (run records "Release run of
+d1249e0" and "Release run of 82b34d9").
 
 | Release | Commit | Make target | Content |
 |---|---|---|---|
 | 1.0 | 6df9f6f | `make signoff` | the signed-off block, its abstract and late timing models |
 | 1.0.1 | d1249e0 | `make signoff` | the same layout, with an early timing model beside each late one |
 | 1.1 | 82b34d9 | `make signoff-1.1` | the bad-opcode interrupt as an ECO on the 1.0 layout, its abstract and timing models in `views/1_1/` of that commit |
+| 1.2 | 475f853 | `make signoff` | the function of 1.1 in `rtl/` with the port-rule change, laid out again on the same outline and pins, its abstract and timing models in `views/` and `views/early/` |
 
-Release 1.2, the next tape-out database, has no release commit yet
-(doc/release.rst, section "Release 1.2 (in preparation)"). The head folds the
-1.1 change into `rtl/`, and its flow removes hold padding at its causes, sizes
-the clock tree's leaf buffers down and repairs hold at FF alone as sign-off
-times it. The figures of the head's layout stand beside those of release 1.1
+Release 1.2, the next tape-out database (doc/release.rst, section "Release
+1.2"), folds the 1.1 change into `rtl/`, and its flow removes hold padding at
+its causes, sizes the clock tree's leaf buffers down and repairs hold at FF
+alone as sign-off times it. Its figures stand beside those of release 1.1
 measured the same way (run record "Release 1.1 measured as release 1.2 is
 measured") and of the last development build (run record "Clock power of
 release 1.2"):
 
-| Figure | 1.1 | Build of 652645b | Head's layout | Target of 1.2 |
+| Figure | 1.1 | Build of 652645b | Release 1.2 | Target of 1.2 |
 |---|---|---|---|---|
 | Hold cells | 6,009 | 3,606 | 3,495 | at most 1,500: listed miss |
 | Placed cells | 57,760 | 55,838 | 55,808 | fewer: met |
@@ -56,7 +56,7 @@ release 1.2"):
 | Outline and pins | 286.20 x 143.10 um | equal to 1.1 | equal to 1.1 (abstract unchanged) | equal |
 | ECO of the routed block | every signal wire rerouted | 4,352 nets rerouted, 72 min | 1,607 nets rerouted, 56,454 of 56,575 kept wires equal, 94 min with one DRT-1231 restart | only the nets that it changed |
 
-In the head's layout the hold step at FF alone found no endpoint under the
+In release 1.2 the hold step at FF alone found no endpoint under the
 hold slack that the repair session had reached (+8.6 ps), so it added no cell.
 The three listed misses are in `checks/targets_missed.tsv`, where the targets
 check reads them, and in `signoff/pending`, each with its best figure and
@@ -88,10 +88,11 @@ rebuilds release 1.1.
 
 ## Targets and results
 
-Every figure below comes from the head's layout: the sign-off command's
-figures and the project's checks from its `make signoff` (run record "Timing
-models on resistive port wires"), the flow and ECO figures from its build (run
-record "Layout of the port-rule change"), unless a row names another run.
+Every figure below comes from release 1.2: the sign-off command's figures,
+the project's checks and the flow and ECO figures from its release run (run
+record "Release run of 475f853"), unless a row names another run. The same
+layout gave the same figures in the runs of the records "Layout of the
+port-rule change" and "Timing models on resistive port wires".
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -116,7 +117,7 @@ record "Layout of the port-rule change"), unless a row names another run.
 | Hold cells | at most 1,500 | 3,495: listed miss | `make signoff-targets` |
 | `clk` spread at SS, routed | at most 45 ps | 96.6 ps (best 88.3 ps in the build of e2ed958): listed miss | `make signoff-targets` |
 | Scan hop wire against the stitched order | at most 1.5 times | 2.50 times (best 2.42 times in the first full build of the 1.2 flow): listed miss | `make signoff-targets` |
-| CI time | aim of 20 minutes | 1,647 s on a clean clone of a09b936, run alone: over the aim | run record "Timing models on resistive port wires" |
+| CI time | aim of 20 minutes | 685 s on a clean clone of d8c38b4, beside two flow runs; 1,647 s on a clean clone of a09b936, run alone | run records "Tests for a floating scan_out and a bound compare" and "Timing models on resistive port wires" |
 
 SRAM timing rests on typical-only views derated by 10%, so every SRAM path
 figure is an estimate.
@@ -196,7 +197,11 @@ the machine with two flow runs (run record "CI time on a clean clone, run
 alone", section "Six steps, at 82b34d9"). At a09b936 a clean clone with an
 empty HOME, run alone on the machine, passed 5 of 5 steps in 1,647 s, over the
 aim: the flow through global placement took 854 s and the checks' bad inputs
-642 s (run record "Timing models on resistive port wires").
+642 s (run record "Timing models on resistive port wires"). At d8c38b4 a clean
+clone with HOME unset passed 5 of 5 in 685 s beside two flow runs, with the
+flow through global placement at 395 s (run record "Tests for a floating
+scan_out and a bound compare"). Every flow stage ran faster in that session than
+in earlier ones, so the two figures do not compare directly.
 
 ## Use
 

@@ -35,7 +35,7 @@ d1249e0" and "Release run of 82b34d9").
 | 1.1 | 82b34d9 | `make signoff-1.1` | the bad-opcode interrupt as an ECO on the 1.0 layout, its abstract and timing models in `views/1_1/` of that commit |
 | 1.2 | 475f853 | `make signoff` | the function of 1.1 in `rtl/` with the port-rule change, laid out again on the same outline and pins, its abstract and timing models in `views/` and `views/early/` |
 
-Release 1.2, the next tape-out database (doc/release.rst, section "Release
+Release 1.2, the next tape-out database (release notes, section "Release
 1.2"), folds the 1.1 change into `rtl/`, and its flow removes hold padding at
 its causes, sizes the clock tree's leaf buffers down and repairs hold at FF
 alone as sign-off times it. Its figures stand beside those of release 1.1
@@ -73,9 +73,9 @@ patch into `rtl/`, and its one reason is release 1.1. The second change to
 `rtl/` since freeze (commit 59c64ba) mends three port rules, and its reason is
 the report "tex_inv_valid and the write bus in the first cycles of a core
 reset, and a line left open across a command that completes at once"
-(`doc/design_review.rst`, section "Port-rule review"). Any other RTL change
+(design review, section "Port-rule review"). Any other RTL change
 after freeze needs a reason from a report, a review or a failing test, named in
-its commit and in `doc/design_review.rst`. The physical hold and slew repair on
+its commit and in the design review. The physical hold and slew repair on
 the routed block (`make eco`) is a scripted stage of the flow and changes no
 RTL.
 
